@@ -54,6 +54,7 @@ $(BENCH_DIR)/Vaizawl_msd_tb: $(wildcard rtl/*.sv) $(wildcard tb/*.sv) design.jso
 
 include flow/synth_rules.mk
 include flow/stages.mk
+include tests/netlist/targets.mk
 
 # ============================================================================
 # CI and sign-off
