@@ -307,8 +307,9 @@ becomes current, current becomes previous, and previous becomes the new,
 empty writing buffer. The track number T, 14 bits, counts up by one, and a
 walk of the new current track (T) against the previous track (T - 1) starts.
 If a walk is still running when a marker arrives, the writer holds the marker
-and stops reading the FIFO until the walk ends. Records behind it wait in the
-FIFO, and any that then meet a full FIFO are dropped on the write side.
+and stops reading the FIFO until the walk ends; the marker keeps its FIFO
+entry, at the head, until then. Records behind it wait in the FIFO, and any
+that then meet a full FIFO are dropped on the write side.
 
 After a reset of clk_core the writer drops records until the first marker,
 which rotates nothing. The first complete track after the reset is track 1.

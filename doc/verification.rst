@@ -21,17 +21,30 @@ transition cells, lock and gate on). Every expected record comes from the
 model's own detector on those samples. The generator checks that each run's
 outcome is free of timing, by running the model under six settings of the
 latencies that the specification leaves open, and that every walk ends well
-before the next index. Under every setting, an index word placed just after a
-clk_rd reset must come before the configuration is loaded, and a ring write
-meant to land during a walk must land after its start and before its middle,
-with no record near it. The files it writes in ``tests/cases/`` carry a header
-line naming it.
+before the next index, except where a case holds markers on purpose. Under
+every setting, an index word placed just after a clk_rd reset must come before
+the configuration is loaded, and a ring write meant to land during a walk must
+land after its start and before its middle, with no record near it. Every
+case ends on an empty track, so its last walk makes no merge. The files it
+writes in ``tests/cases/`` carry a header line naming it.
+
+In ``track_overflow`` markers arrive while a walk runs, so the generator also
+models the write side of the event FIFO. A held marker stays at the head of
+the FIFO until the walk ends. Records behind it fill the FIFO up to 15
+entries, leaving the last for a marker. A marker that finds the FIFO full
+waits in the holding register, and whatever arrives while it waits is
+dropped. The case is accepted only if its results stay the same with every
+walk time scaled by 0.8 and by 1.3, and no FIFO write falls within 100 clk_rd
+cycles of the end of a hold.
 
 The self-checking testbench (``tb/aizawl_msd_tb.sv``) was written from the
 specification alone. It replays a run's stimulus, applies its schedule,
 compares the defect stream word for word, and reads the counters through the
 ring at the end. It also checks the ring frame rules in every cycle, the
-valid/ready rules of the defect stream, and the reset rules of each port.
+valid/ready rules of the defect stream, and the reset rules of each port. At
+the end of every run WALK_CYCLES must lie between two cycles per event of
+WALK_EVENTS and that figure plus 52, and PEAK_CYCLES must be at least two
+cycles per event of PEAK_EVENTS.
 
 2 Runs
 ======
@@ -48,16 +61,26 @@ workload           Mixed defects, a U-shaped defect, a defect across the index, 
                    PEAK_CYCLES and PEAK_EVENTS, and gives the activity for power.
 nested_types       One run over every type with bridged gaps, a nested defect over three
                    tracks, the equal-end tie of the walk (R1), and nine merges in one walk,
-                   the last refused at a full forward list.
+                   the last refused at a full forward list. A region absorbed by an older
+                   one is itself absorbed in the next walk, where an event still labelled
+                   with the first number resolves to the last survivor through the
+                   redirected forward entry.
 dense_flags        One flagged cell every 17 cells, 500 records per track, no drop (R2).
-track_overflow     600 records in one track, 88 dropped and counted (R2).
+track_overflow     600 records in one track, 88 dropped and counted, none of which joins an
+                   event of the next track (R2). Then, behind the walk of 512 + 512 events,
+                   a marker held at the head of the FIFO, a track that fills it, a marker
+                   in the holding register, and a track and a marker dropped, 22 drops in
+                   RD_DROPS.
 long_region        A scratch over 50 tracks, split every 16, with regions closing behind it
-                   (R3).
+                   (R3). The first split is made by a merge, after the scratch event has
+                   joined a single of the track before.
 table_fill         512 table entries in use, a wrap join refused at a full table, and 504
                    closes in one walk. The window drops are counted (case S5, open).
 index_wrap         A scratch across the index over several tracks, wrap joins at the padding
                    and just beyond it (R8), and a track of one event that wraps onto the
-                   start of the track before.
+                   start of the track before. Two walks whose third wrap join merges the
+                   regions of P[0] and P[n_p - 1], the older one each way, with seven more
+                   merges that fill the forward list in the same walk.
 reset_rd           rst_rd_n in mid-track: partial track dropped, break walk. An index word
                    four cycles after the release, before the configuration is loaded, is
                    passed over, and the builder restarts at the next index.

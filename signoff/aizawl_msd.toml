@@ -46,8 +46,115 @@ stage  = "layout"
 reason = "scan flops replace plain flops and the chains are stitched by placement after synthesis"
 
 # ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# Capture: reset bypass
+[[crossing]]
+scheme = "other"
+from   = ["rst_rd_n", "rst_core_n", "rst_ring_n"]
+modes  = ["capture"]
+reason = "in test_mode each reset port bypasses its synchronizers and reaches its registers directly, and the tester changes it only between capture windows while every clock is stopped"
+
+# Capture: tester ports
+[[crossing]]
+scheme = "static"
+from   = ["rd_valid", "rd_sample", "rd_strobe", "rd_lock", "rd_gate", "rd_index", "defect_ready"]
+modes  = ["capture"]
+reason = "the tester sets these inputs while shifting and holds them through the capture window, which opens at least one scan_clk period later"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_port.defect_valid", "u_port.defect_data"]
+to     = ["defect_valid", "defect_data"]
+modes  = ["capture"]
+reason = "the tester strobes the defect stream one scan_clk period after the capture window, when the clk_core gate is closed again and the port registers hold"
+
+# Capture: chain ends of the fast domains
+[[crossing]]
+scheme = "static"
+from   = ["u_fifo.entry", "u_status_rd.holding", "u_fifo.u_write_state_sync.q", "u_status_core.u_source_far_reset.u_sync.q",
+          "u_status_core.holding", "u_rtab.u_ram_hi.rdata", "u_tbuf.u_buf_a_hi.rdata"]
+to     = ["scan_out"]
+modes  = ["capture"]
+reason = "the tester strobes scan_out only after the capture window, when the domain's gate is closed again and the chain's last register holds"
+
+# Function: chain ends
+[[crossing]]
+scheme = "other"
+from   = ["u_fifo.entry", "u_status_rd.holding", "u_fifo.u_write_state_sync.q", "u_status_core.u_source_far_reset.u_sync.q",
+          "u_status_core.holding", "u_rtab.u_ram_hi.rdata", "u_tbuf.u_buf_a_hi.rdata", "u_ring.ring_out_ack"]
+to     = ["scan_out"]
+modes  = ["func"]
+reason = "scan_out is strobed only in shift and after capture, so its value in function is never observed"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from   = ["rst_rd_n", "rst_core_n", "rst_ring_n"]
+reason = "each reset port is asserted asynchronously and released through its own domain's two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset_rd.u_sync.q", "u_reset_core.u_sync.q", "u_reset_ring.u_sync.q"]
+reason = "a domain's synchronized reset clears the far side of each bundle transfer at once and is released there through the transfer's own two-stage synchronizer"
+
+# Capture triggers
+[[crossing]]
+scheme = "synchroniser"
+from   = ["occ_trigger_rd", "occ_trigger_core"]
+reason = "the trigger passes the controller's two-stage synchronizer on the free-running functional clock"
+
+# Event FIFO
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo.write_gray", "u_fifo.read_gray", "u_fifo.read_binary[4]"]
+reason = "Gray pointer through two flops, where read_binary[4] is also read_gray[4] because the top bits of both codes are equal"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo.write_ready", "u_fifo.write_hold", "u_fifo.read_ready", "u_fifo.read_hold"]
+reason = "reset handshake levels through two flops, and a side leaves its hold only after it has seen the other side's state"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fifo.entry"]
+reason = "a FIFO word is read only after the Gray write pointer that passes it has come through two flops, and it is written again only after the read pointer has come back the same way"
+
+# Bundle transfers
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_rd.request", "u_config_rd.acknowledge", "u_config_core.request", "u_config_core.acknowledge",
+          "u_status_rd.request", "u_status_rd.acknowledge", "u_status_core.request", "u_status_core.acknowledge"]
+reason = "request and acknowledge toggles, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_rd.holding", "u_config_core.holding", "u_status_rd.holding", "u_status_core.holding"]
+reason = "the bundle's data is held while the request toggle crosses and is taken only after it, and it is reloaded only once the acknowledge has come back"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 
 [power]
 workload = "test=workload"
+
+# The SRAM's Liberty carries no usable power figure; each macro is taken at
+# 5 mW, the requirements' figure for the static drop.
+macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 5.0
+
+# ----------------------------------------------------------------------------
+# Coverage exclusions
+# ----------------------------------------------------------------------------
+
+# The region that C[j] already belongs to was joined in the running walk, at
+# an age below 16, so a merge that reaches the age limit always keeps the
+# previous event's older region, and the x arm of these two lines cannot be
+# reached. An exclusion matches whole lines, so the r arm, which long_region
+# reaches, is left out with it.
+[[coverage.exclude]]
+module = "msd_merger"
+text   = ["emit_track = r_survives ? r_first_track : x_first_track",
+          "emit_address = r_survives ? p_entry[57:49] : x_entry[57:49]"]
+reason = "a merge split at the age limit always has the previous event's region as survivor"

@@ -38,6 +38,8 @@ module aizawl_msd_tb;
   localparam logic [7:0] REG_PADDING       = 8'h03;
   localparam logic [7:0] REG_REGIONS       = 8'h0C;
   localparam logic [7:0] REG_REGION_DROPS  = 8'h0D;
+  localparam logic [7:0] REG_WALK_CYCLES   = 8'h12;
+  localparam logic [7:0] REG_WALK_EVENTS   = 8'h13;
   localparam logic [7:0] REG_PEAK_CYCLES   = 8'h14;
   localparam logic [7:0] REG_PEAK_EVENTS   = 8'h15;
 
@@ -1017,6 +1019,8 @@ module aizawl_msd_tb;
     logic [31:0] region_drops;
     logic [31:0] peak_cycles;
     logic [31:0] peak_events;
+    logic [31:0] walk_cycles;
+    logic [31:0] walk_events;
     logic [11:0] tag;
     int          missing;
 
@@ -1046,9 +1050,19 @@ module aizawl_msd_tb;
                        region_drops[15:0], missing, expect_count));
     end
 
+    // Every case ends on an empty track, so its last walk makes no merge
+    ring_read(REG_WALK_CYCLES, walk_cycles);
+    ring_read(REG_WALK_EVENTS, walk_events);
+    if (walk_cycles[15:0] < 2 * walk_events[15:0] || walk_cycles[15:0] > 2 * walk_events[15:0] + 52)
+      fail($sformatf("last walk took %0d cycles for %0d events, outside 2 per event plus at most 52",
+                     walk_cycles[15:0], walk_events[15:0]));
+
+    ring_read(REG_PEAK_CYCLES, peak_cycles);
+    ring_read(REG_PEAK_EVENTS, peak_events);
+    if (peak_cycles[15:0] < 2 * peak_events[15:0])
+      fail($sformatf("largest walk took %0d cycles for %0d events, under 2 per event",
+                     peak_cycles[15:0], peak_events[15:0]));
     if (test_name == "workload") begin
-      ring_read(REG_PEAK_CYCLES, peak_cycles);
-      ring_read(REG_PEAK_EVENTS, peak_events);
       $display("FIGURE track_pair_cycles %0d", peak_cycles[15:0]);
       $display("FIGURE track_pair_events %0d", peak_events[15:0]);
     end
