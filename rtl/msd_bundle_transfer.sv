@@ -81,10 +81,11 @@ module msd_bundle_transfer #(
 
   // Holding register
   // Loaded only with a request toggle, so it is steady whenever the far side
-  // may copy it. It has no reset because a reset of the source domain must
-  // not change it under a copy in flight.
+  // may copy it. It has no reset, and it does not load while the link is in
+  // reset: a reset clears both toggles, which would otherwise reload it on
+  // every edge while the far side's copy enable is still being cleared.
   always_ff @(posedge source_clk) begin
-    if (round_done) begin
+    if (round_done && source_link_rst_n) begin
       holding <= source_data;
     end
   end
