@@ -198,6 +198,49 @@ proc drive_scan_out {bterm net name} {
   return $buffer
 }
 
+# A synchronizer's first stage shifts into its own second stage, so that its
+# output, which may be metastable, loads no other register's scan input.
+# Each first stage is taken out of its place and put just ahead of the
+# register that its output feeds, in whichever chain that one lies.
+proc pair_synchronizer_stages {orders} {
+  set first_stage {[./]stage_1\y}
+  foreach order $orders {
+    foreach inst $order {
+      set chain_member($inst) 1
+    }
+  }
+  set moves {}
+  foreach order $orders {
+    foreach inst $order {
+      if {![regexp $first_stage [plain_name $inst]]} {
+        continue
+      }
+      set next {}
+      foreach iterm [[output_net $inst] getITerms] {
+        set load [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "D" && [info exists chain_member($load)]} {
+          lappend next $load
+        }
+      }
+      if {[llength $next] != 1} {
+        fail "first stage [plain_name $inst] feeds [llength $next] scan registers, not one second stage"
+      }
+      lappend moves $inst [lindex $next 0]
+    }
+  }
+  foreach {stage second} $moves {
+    set orders [lmap order $orders {
+      set at [lsearch -exact $order $stage]
+      expr {$at < 0 ? $order : [lreplace $order $at $at]}
+    }]
+    set orders [lmap order $orders {
+      set at [lsearch -exact $order $second]
+      expr {$at < 0 ? $order : [linsert $order $at $stage]}
+    }]
+  }
+  return $orders
+}
+
 proc stitch_scan_chains {} {
   global scan_domains scan_excluded scan_no_chain_end scan_in_port scan_out_port scan_enable_port
   set block [ord::get_db_block]
@@ -229,17 +272,24 @@ proc stitch_scan_chains {} {
 
     # Slices of equal count from west to east, one chain each
     set insts [lsort -command compare_x $insts]
+    set orders {}
     for {set chain 0} {$chain < $chains} {incr chain} {
       set first [expr {$chain * $count / $chains}]
       set last  [expr {($chain + 1) * $count / $chains - 1}]
       set order [order_slice [lrange $insts $first $last]]
 
       # Falling-edge registers shift first, then the rising ones
-      set order [concat \
+      lappend orders [concat \
         [lmap inst $order {expr {$inst in $falling_insts ? $inst : [continue]}}] \
         [lmap inst $order {expr {$inst in $falling_insts ? [continue] : $inst}}]]
+    }
+    set orders [pair_synchronizer_stages $orders]
 
-      # Move the nearest register that may end a chain to the end
+    for {set chain 0} {$chain < $chains} {incr chain} {
+      set order [lindex $orders $chain]
+
+      # Move the nearest register that may end a chain to the end, with the
+      # first stage that shifts into it
       for {set tail [expr {[llength $order] - 1}]} {$tail >= 0} {incr tail -1} {
         if {![matches_any [plain_name [lindex $order $tail]] $scan_no_chain_end]} {
           break
@@ -248,7 +298,11 @@ proc stitch_scan_chains {} {
       if {$tail < 0} {
         fail "chain $index of $domain holds only synchronizer stages"
       }
-      set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
+      set head $tail
+      if {$tail > 0 && [regexp {[./]stage_1\y} [plain_name [lindex $order [expr {$tail - 1}]]]]} {
+        incr head -1
+      }
+      set order [concat [lreplace $order $head $tail] [lrange $order $head $tail]]
 
       set scan_in  [$block findBTerm "$scan_in_port\[$index\]"]
       set scan_out [$block findBTerm "$scan_out_port\[$index\]"]

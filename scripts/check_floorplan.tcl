@@ -478,6 +478,30 @@ for {set index 0} {[$block findBTerm "$scan_in_port\[$index\]"] ne "NULL"} {incr
   }
 }
 
+# A synchronizer's first stage shifts into its own second stage and into no
+# other register, so its possibly metastable output loads one flop alone
+set unpaired {}
+set first_stages 0
+foreach register $chained {
+  if {![regexp {[./]stage_1\y} [plain_name $register]]} {
+    continue
+  }
+  incr first_stages
+  set net [[$register findITerm Q] getNet]
+  set scan_next [lmap load [scan_loads $net SCD] {lindex $load 1}]
+  set data_next {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D"} {
+      lappend data_next [$iterm getInst]
+    }
+  }
+  if {[llength $scan_next] != 1 || $scan_next ne $data_next} {
+    lappend unpaired [plain_name $register]
+  }
+}
+report_item "first stages" [expr {$first_stages > 0 && [llength $unpaired] == 0}] \
+  "[expr {$first_stages - [llength $unpaired]}] of $first_stages synchronizer first stages shift into their own second stage[expr {[llength $unpaired] ? ", not [lrange $unpaired 0 4]" : ""}]"
+
 set chain_counts [lmap {domain count} $target_chains {expr {[dict exists $chain_domains $domain] ? [dict get $chain_domains $domain] : 0}}]
 report_item "chains per domain" [expr {$chain_counts eq [lmap {domain count} $target_chains {set count}]}] \
   "[lmap {domain count} $target_chains {set domain}]: $chain_counts"
