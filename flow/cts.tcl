@@ -22,30 +22,6 @@ set tree_roots {
 # Helpers
 # ============================================================================
 
-# Clock pins reached from a net through buffers and inverters. A cell whose
-# output drives nothing ends its branch.
-proc clock_sinks {net} {
-  set sinks {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-      set cell [get_cells -of_objects $pin]
-      if {[regexp {__(clkbuf|clkinv|buf|inv)_[0-9]+$} [get_property $cell ref_name]]} {
-        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-          set next [get_nets -quiet -of_objects $output]
-          if {$next ni {"" NULL}} {
-            lappend pending $next
-          }
-        }
-      } elseif {[get_property $pin is_register_clock]} {
-        lappend sinks $pin
-      }
-    }
-  }
-  return $sinks
-}
-
 proc mean_arrival {pins} {
   set total 0.0
   foreach pin $pins {
@@ -72,23 +48,29 @@ proc buffer_before {iterm name} {
   $buffer setPlacementStatus PLACED
 }
 
-# Takes one buffer out and hangs its loads on its input net
-proc remove_clock_buffer {buffer} {
-  set input  [[$buffer findITerm A] getNet]
-  set output [[$buffer findITerm X] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $output
-}
-
 proc db_iterm {pin_name} {
   return [sta::sta_to_db_pin [get_pins $pin_name]]
 }
+
+proc port_xy {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# ============================================================================
+# Test control nets
+# ============================================================================
+
+# Every mode holds scan_en and test_mode by case analysis, so repair passes
+# over their nets: scan_en reaches all 7,264 scan flops from one port
+# buffer. They are buffered here with the analysis lifted, before the tree
+# takes its sites.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+read_constraints
+estimate_parasitics -placement
 
 # ============================================================================
 # Trunk rule
@@ -106,89 +88,141 @@ foreach {layer_name factor} {li1 1 met1 1 met2 1 met3 2 met4 2 met5 1} {
   lappend trunk_spacings $layer_name [expr {$factor * [um [$layer getSpacing]]}]
 }
 create_ndr -name $trunk_rule -width $trunk_widths -spacing $trunk_spacings
+set rule [[ord::get_db_block] findNonDefaultRule $trunk_rule]
 
 # ============================================================================
-# Clock trees
+# Tree levels
 # ============================================================================
 
-# Trees start at the controllers' outputs. The ports' own nets feed only
-# the controllers' gates and their few registers, and are left unbuffered,
-# because the builder otherwise delays those registers by the whole tree
-# depth to balance them against it.
-set tree_nets {}
-foreach {clock root} $tree_roots {
-  lappend tree_nets [get_full_name [get_nets -of_objects [get_pins $root/X]]]
-}
-lappend tree_nets scan_clk
-
-# Wire delay is small against a buffer's on met3 and met4, so buffers stand
-# up to 600 um apart and leaves take up to 40 registers within 150 um: each
-# level saved is about 0.4 ns at the slow corner.
-clock_tree_synthesis \
-  -clk_nets                      $tree_nets \
-  -root_buf                      $clock_buffer \
-  -buf_list                      $clock_buffer \
-  -distance_between_buffers      600 \
-  -sink_clustering_enable \
-  -sink_clustering_size          40 \
-  -sink_clustering_max_diameter  150 \
-  -dont_use_dummy_load \
-  -apply_ndr                     none
-
-# The builder splits the clk_core tree into an SRAM branch and a register
-# branch behind one more buffer. That buffer is taken out, since the
-# branches are balanced below and it costs a level on every register.
-foreach buffer [insts_matching {^clkbuf_regs_[0-9]+_$}] {
-  remove_clock_buffer $buffer
+# Each tree has four inverter levels below its controller: roots beside the
+# mux, branches at the centres of their regions, spines at the centres of
+# theirs and leaves at the centres of their sink clusters. At the slow
+# corner a clkbuf_16 takes 0.26 ns plus about 1.0 ns per pF, and a
+# clkinv_16 0.10 ns plus 0.66 ns per pF, so inverters drive the long wires
+# and the even count keeps the edge. Roots and branches fan out to four,
+# since their wires are long and a clkinv_16 input is 38 fF. The builder's
+# binary tree took five or six clkbuf_16 levels. Leaves also stay within a
+# span, since a long thin cluster at a macro edge made the latest leaf in
+# the first trial.
+set tree_levels {
+  leaf    sky130_fd_sc_hd__clkinv_8   24  250
+  spine   sky130_fd_sc_hd__clkinv_16  12  0
+  branch  sky130_fd_sc_hd__clkinv_16  4   0
+  root    sky130_fd_sc_hd__clkinv_16  4   0
 }
 
-# Stages of the H-tree that only repeat the wire to two buffers cost a
-# level each at about 0.4 ns, so they are taken out and their drivers take
-# the load.
-set collapsed 0
-foreach buffer [insts_matching {^clkbuf_[1-9][0-9]*_[0-9]+_[0-9]+_clk_(rd|core|ring)_tree}] {
-  set output [[$buffer findITerm X] getNet]
-  set loads 0
-  set all_buffers 1
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-      if {![string match clkbuf_* [[$iterm getInst] getName]]} {
-        set all_buffers 0
-      }
-    }
+# Splits located loads in two at the median of the longer side until each
+# group is small enough in count and, where a span is given, in half
+# perimeter. Items are {x y name}, in microns.
+proc split_groups {items limit span} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set wide   [expr {$span > 0 && $width + $height > $span}]
+  if {[llength $items] <= $limit && !$wide || [llength $items] < 2} {
+    return [list $items]
   }
-  if {$all_buffers && $loads <= 2} {
-    remove_clock_buffer $buffer
-    incr collapsed
-  }
+  set axis   [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -real -index $axis $items]
+  set half   [expr {[llength $sorted] / 2}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                 [split_groups [lrange $sorted $half end] $limit $span]]
 }
-puts "Collapsed $collapsed repeating tree stages"
 
-# ============================================================================
-# Root buffers
-# ============================================================================
+proc centre {items} {
+  set x 0.0
+  set y 0.0
+  foreach item $items {
+    set x [expr {$x + [lindex $item 0]}]
+    set y [expr {$y + [lindex $item 1]}]
+  }
+  return [list [expr {$x / [llength $items]}] [expr {$y / [llength $items]}]]
+}
 
-# A mux2 cannot drive the wire from the die edge to the tree's first split,
-# so a clkbuf_16 beside each controller's mux takes it over.
-foreach {clock root} $tree_roots {
-  set output [db_iterm $root/X]
-  set net    [$output getNet]
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [um $x] [um $y]]
+}
+
+# One buffer or inverter whose input joins the driving net and whose output
+# takes the given load pins over
+proc add_tree_buffer {name master_name driver_net xy load_iterms} {
   set block  [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] ${clock}_root]
-  set trunk  [odb::dbNet_create $block ${clock}_trunk]
-  $trunk setSigType CLOCK
-  foreach iterm [$net getITerms] {
+  set master [[ord::get_db] findMaster $master_name]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net    [odb::dbNet_create $block $name]
+  set output [expr {[$buffer findITerm X] ne "NULL" ? "X" : "Y"}]
+  $net setSigType CLOCK
+  foreach iterm $load_iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $driver_net
+  [$buffer findITerm $output] connect $net
+  lassign $xy x y
+  set x [expr {[dbu $x] - [$master getWidth] / 2}]
+  set y [expr {[dbu $y] - [$master getHeight] / 2}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc build_tree {clock root_cell} {
+  set source [[db_iterm $root_cell/X] getNet]
+  set sinks {}
+  foreach iterm [$source getITerms] {
     if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $trunk
+      lappend sinks [concat [iterm_xy $iterm] [list $iterm]]
     }
   }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $trunk
-  set location [[$output getInst] getLocation]
-  $buffer setLocation [lindex $location 0] [expr {[lindex $location 1] - [dbu 5.44]}]
-  $buffer setPlacementStatus PLACED
+
+  set loads $sinks
+  set counts {}
+  foreach {level master limit span} $::tree_levels {
+    set next {}
+    set index 0
+    foreach group [split_groups $loads $limit $span] {
+      set xy [centre $group]
+      if {$level eq "root"} {
+        set xy [iterm_xy [db_iterm $root_cell/X]]
+      }
+      set buffer [add_tree_buffer ${clock}_${level}_$index $master $source $xy \
+        [lmap item $group {lindex $item 2}]]
+      lappend next [concat $xy [list [$buffer findITerm A]]]
+      incr index
+    }
+    lappend counts "$index $level"
+    set loads $next
+  }
+  puts "$clock tree: [llength $sinks] sinks, [join $counts {, }]"
+}
+
+# Each mux drives its roots' 77 fF, where a mux2_8 is 0.13 ns faster than
+# the wrapper's mux2_4 at the slow corner and leaves them a sharper edge.
+# The wider cell is legalized beside its gate.
+set mux_master [[ord::get_db] findMaster sky130_fd_sc_hd__mux2_8]
+foreach {clock root} $tree_roots {
+  set mux [[db_iterm $root/X] getInst]
+  $mux swapMaster $mux_master
+  $mux setPlacementStatus PLACED
+}
+
+foreach {clock root} $tree_roots {
+  build_tree $clock $root
+}
+
+# Root, branch and spine nets carry the trunk rule; leaf nets are short and
+# many
+foreach net [[ord::get_db_block] getNets] {
+  if {[regexp {^clk_(rd|core|ring)_(root|spine)_[0-9]+$} [$net getName]]} {
+    $net setNonDefaultRule $rule
+  }
 }
 
 set_placement_padding -masters $tie_cell -left 1 -right 1
@@ -196,64 +230,39 @@ detailed_placement
 estimate_parasitics -placement
 
 # ============================================================================
-# SRAM branch balance
-# ============================================================================
-
-# The builder gives the eight SRAM clock pins a short tree of their own,
-# which arrives well before the register leaves. Buffers go in front of its
-# root until the SRAM mean is within half a buffer of the register mean.
-set core_sinks [clock_sinks [get_nets clk_core_trunk]]
-set sram_sinks {}
-set core_registers {}
-foreach pin $core_sinks {
-  if {[get_property [get_cells -of_objects $pin] ref_name] eq $sram_master} {
-    lappend sram_sinks $pin
-  } else {
-    lappend core_registers $pin
-  }
-}
-if {[llength $sram_sinks] != 8} {
-  fail "clk_core reaches [llength $sram_sinks] SRAM clock pins, not 8"
-}
-
-set step  0.22
-set count 0
-set sram_root ""
-foreach iterm [[[db_iterm clk_core_root/X] getNet] getITerms] {
-  if {![$iterm isInputSignal]} {
-    continue
-  }
-  set branch [get_nets -of_objects [get_pins [[$iterm getInst] getName]/X]]
-  set names  [lsort [lmap pin [clock_sinks $branch] {get_full_name $pin}]]
-  if {$names eq [lsort [lmap pin $sram_sinks {get_full_name $pin}]]} {
-    set sram_root $iterm
-  }
-}
-if {$sram_root eq ""} {
-  fail "no branch of the clk_core tree holds all eight SRAMs alone"
-}
-while {[mean_arrival $core_registers] - [mean_arrival $sram_sinks] > $step / 2 && $count < 20} {
-  buffer_before $sram_root clk_core_sram_delay_$count
-  incr count
-  estimate_parasitics -placement
-}
-puts [format "SRAM branch: %d buffers, SRAM mean %.3f ns, register mean %.3f ns" $count \
-  [mean_arrival $sram_sinks] [mean_arrival $core_registers]]
-
-# ============================================================================
 # Scan clock balance
 # ============================================================================
 
-# In shift scan_clk reaches every register through all three muxes, so its
-# branches are delayed until the trees' shift arrivals agree. A tree's shift
-# arrival is estimated from function: scan_clk at the mux's A1, plus the
-# tree below the mux.
+# In shift scan_clk reaches every register through all three muxes. Beside
+# the port a clkbuf_16 for each mux drives its own wire there, and each
+# branch is then delayed until the trees' shift arrivals agree. A tree's
+# shift arrival is estimated from function: scan_clk at the mux's A1, plus
+# the tree below.
+foreach {clock root} $tree_roots {
+  add_tree_buffer scan_clk_to_$clock $clock_buffer [[ord::get_db_block] findNet scan_clk] \
+    [port_xy scan_clk] [list [db_iterm $root/A1]]
+}
+
+proc tree_sinks {clock} {
+  set sinks {}
+  foreach net [get_nets ${clock}_leaf_*] {
+    lappend sinks {*}[get_pins -of_objects $net -filter "direction == input"]
+  }
+  return $sinks
+}
+
 proc shift_arrival {clock root} {
-  set sinks [clock_sinks [get_nets ${clock}_trunk]]
+  set sinks [tree_sinks $clock]
   set below [expr {[mean_arrival $sinks] - [get_property [get_pins $root/A0] arrival_max_rise]}]
   return [expr {[get_property [get_pins $root/A1] arrival_max_rise] + $below}]
 }
 
+# Arrivals need propagated clocks, so the constraints are read again with
+# the tree in place.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+set step   0.22
 set latest 0.0
 foreach {clock root} $tree_roots {
   set latest [expr {max($latest, [shift_arrival $clock $root])}]
@@ -269,27 +278,6 @@ foreach {clock root} $tree_roots {
   puts [format "scan_clk branch to %s: %d buffers, shift arrival %.3f ns against %.3f ns" $clock $count \
     [shift_arrival $clock $root] $latest]
 }
-
-# ============================================================================
-# Trunk nets
-# ============================================================================
-
-# Every net into a controller cell, a root, a balancing buffer or a branch
-# buffer of the H-tree takes the trunk rule. Nets into the leaf buffers and
-# the leaf nets keep the default rule, since they are short and many.
-set trunk_cells {^(clkbuf_[0-9]+_|clk_[a-z]+_root$|clk_core_sram_delay_|scan_clk_clk_[a-z]+_delay_)|^u_clock_(rd|core)[./]u_(gate|mux)[./]u_cell$|^u_clock_ring[./]u_cell$}
-set rule        [[ord::get_db_block] findNonDefaultRule $trunk_rule]
-set trunk_count 0
-foreach net [[ord::get_db_block] getNets] {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [regexp $trunk_cells [plain_name [$iterm getInst]]]} {
-      $net setNonDefaultRule $rule
-      incr trunk_count
-      break
-    }
-  }
-}
-puts "Trunk rule $trunk_rule on $trunk_count clock nets"
 
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement

@@ -22,10 +22,13 @@ set sram_corridor      150.0
 set sram_top_channel   100.0
 set sram_halo          2.0
 
-# Top edges sit 0.8 um above a multiple of 6.9 um, which routed cleanly
-# beside these macros; other offsets overflowed at the channel mouths.
+# The data pins are met4 stubs on the north edge, 1.06 um deep, with the
+# macro's obstructions from 0.62 um inside the edge. A routing cell row that
+# starts 0.58 um below the edge holds the stubs' centres and none of the
+# obstructions; at 0.8 um the obstructions closed that row to all but 0 to 3
+# vertical tracks and global routing overflowed along every north edge.
 set sram_grid_pitch    6.9
-set sram_grid_offset   0.8
+set sram_grid_offset   0.58
 
 # Rows from north to south, each one 64-bit memory
 set sram_rows {

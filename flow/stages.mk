@@ -118,3 +118,47 @@ $(PNR_DIR)/5_cts.odb: $(STAGE_STAMPS)/5_cts $(PNR_DIR)/4_place.odb
 	$(OPENROAD) -log $(PNR_DIR)/5_cts.log flow/cts.tcl
 	SDC_FILE=sdc/aizawl_msd_shift.sdc $(OPENROAD) -log $(PNR_DIR)/5_cts_shift.log flow/hold.tcl
 	SDC_FILE=sdc/aizawl_msd_capture.sdc $(OPENROAD) -log $(PNR_DIR)/5_cts_capture.log flow/hold.tcl
+
+# ============================================================================
+# Routing and the final database
+# ============================================================================
+
+.PHONY: route final gds
+
+ROUTE_THREADS ?= 8
+SRAM_GDS      := $(SRAM_KIT)/gds/$(SRAM).gds
+CELL_GDS      := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
+GDS_LEFS      := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+                 $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+                 $(VIEWS_DIR)/$(SRAM).lef
+
+route: $(PNR_DIR)/5_2_route.odb
+final: $(PNR_DIR)/6_final.odb
+gds:   $(PNR_DIR)/6_final.gds
+
+$(STAGE_STAMPS)/5_1_grt: FORCE $(STAGE_STAMPS)/5_cts
+	@scripts/stamp $@ $(STAGE_STAMPS)/5_cts $(FLOW_TCL) flow/global_route.tcl
+
+$(STAGE_STAMPS)/5_2_route: FORCE $(STAGE_STAMPS)/5_1_grt
+	@scripts/stamp $@ $(STAGE_STAMPS)/5_1_grt $(FLOW_TCL) flow/detail_route.tcl
+
+$(STAGE_STAMPS)/6_final: FORCE $(STAGE_STAMPS)/5_2_route
+	@scripts/stamp $@ $(STAGE_STAMPS)/5_2_route $(FLOW_TCL) flow/final.tcl
+
+$(STAGE_STAMPS)/6_gds: FORCE $(STAGE_STAMPS)/6_final
+	@scripts/stamp $@ $(STAGE_STAMPS)/6_final flow/stream_gds.py $(GDS_LEFS) $(SRAM_GDS) $(CELL_GDS)
+
+$(PNR_DIR)/5_1_grt.odb: $(STAGE_STAMPS)/5_1_grt $(PNR_DIR)/5_cts.odb
+	$(OPENROAD) -log $(PNR_DIR)/5_1_grt.log flow/global_route.tcl
+
+# Detailed routing runs at a thread count of its own, pinned, since its
+# result repeats only at a fixed count.
+$(PNR_DIR)/5_2_route.odb: $(STAGE_STAMPS)/5_2_route $(PNR_DIR)/5_1_grt.odb
+	THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(PNR_DIR)/5_2_route.log flow/detail_route.tcl
+
+$(PNR_DIR)/6_final.odb: $(STAGE_STAMPS)/6_final $(PNR_DIR)/5_2_route.odb
+	FINAL_FROM=5_2_route $(OPENROAD) -log $(PNR_DIR)/6_final.log flow/final.tcl
+
+$(PNR_DIR)/6_final.gds: $(STAGE_STAMPS)/6_gds $(PNR_DIR)/6_final.odb
+	klayout -zz -r flow/stream_gds.py -rd routed_def=$(PNR_DIR)/6_final.def -rd out=$@ \
+	  -rd lefs="$(GDS_LEFS)" -rd gds="$(CELL_GDS) $(SRAM_GDS)"

@@ -54,14 +54,22 @@ reason = "scan flops replace plain flops and the chains are stitched by placemen
 scheme = "other"
 from   = ["rst_rd_n", "rst_core_n", "rst_ring_n"]
 modes  = ["capture"]
-reason = "in test_mode each reset port bypasses its synchronizers and reaches its registers directly, and the tester changes it only between capture windows while every clock is stopped"
+reason = "in test_mode each reset port bypasses its synchronizers and reaches its registers directly, and the tester changes it only outside capture windows, timed on scan_clk"
 
 # Capture: tester ports
 [[crossing]]
-scheme = "static"
-from   = ["rd_valid", "rd_sample", "rd_strobe", "rd_lock", "rd_gate", "rd_index", "defect_ready"]
-modes  = ["capture"]
-reason = "the tester sets these inputs while shifting and holds them through the capture window, which opens at least one scan_clk period later"
+scheme   = "qualified"
+from     = ["rd_valid", "rd_sample", "rd_strobe", "rd_lock", "rd_gate", "rd_index"]
+gated_by = ["u_clock_rd.u_sync_trigger.q"]
+modes    = ["capture"]
+reason   = "the tester sets the read-channel inputs before it raises occ_trigger_rd and holds them, and the clk_rd gate opens only after the trigger has passed the controller's synchronizer"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["defect_ready"]
+gated_by = ["u_clock_core.u_sync_trigger.q"]
+modes    = ["capture"]
+reason   = "the tester sets defect_ready before it raises occ_trigger_core and holds it, and the clk_core gate opens only after the trigger has passed the controller's synchronizer"
 
 [[crossing]]
 scheme = "static"
@@ -109,17 +117,18 @@ reason = "the trigger passes the controller's two-stage synchronizer on the free
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_fifo.write_gray", "u_fifo.read_gray", "u_fifo.read_binary[4]"]
-reason = "Gray pointer through two flops, where read_binary[4] is also read_gray[4] because the top bits of both codes are equal"
+reason = "Gray pointers through two flops each, with read_gray[4] kept in read_binary[4] since both codes share their top bit"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_fifo.write_ready", "u_fifo.write_hold", "u_fifo.read_ready", "u_fifo.read_hold"]
-reason = "reset handshake levels through two flops, and a side leaves its hold only after it has seen the other side's state"
+reason = "ready and hold levels of the reset handshake through two flops each, and a side leaves its hold only after it has seen the other side's state"
 
 [[crossing]]
-scheme = "qualified"
-from   = ["u_fifo.entry"]
-reason = "a FIFO word is read only after the Gray write pointer that passes it has come through two flops, and it is written again only after the read pointer has come back the same way"
+scheme   = "qualified"
+from     = ["u_fifo.entry"]
+gated_by = ["u_fifo.u_write_pointer_sync.q", "u_fifo.u_write_state_sync.q"]
+reason   = "a FIFO word is read only after the Gray write pointer that passes it has come through two flops, and it is written again only after the read pointer has come back the same way"
 
 # Bundle transfers
 [[crossing]]
@@ -129,9 +138,11 @@ from   = ["u_config_rd.request", "u_config_rd.acknowledge", "u_config_core.reque
 reason = "request and acknowledge toggles, each through two flops"
 
 [[crossing]]
-scheme = "qualified"
-from   = ["u_config_rd.holding", "u_config_core.holding", "u_status_rd.holding", "u_status_core.holding"]
-reason = "the bundle's data is held while the request toggle crosses and is taken only after it, and it is reloaded only once the acknowledge has come back"
+scheme   = "qualified"
+from     = ["u_config_rd.holding", "u_config_core.holding", "u_status_rd.holding", "u_status_core.holding"]
+gated_by = ["u_config_rd.u_sync_request.q", "u_config_core.u_sync_request.q", "u_status_rd.u_sync_request.q",
+            "u_status_core.u_sync_request.q"]
+reason   = "the bundle's data is held while the request toggle crosses and is taken only after it, and it is reloaded only once the acknowledge has come back"
 
 # ----------------------------------------------------------------------------
 # Power
