@@ -55,6 +55,7 @@ $(BENCH_DIR)/Vaizawl_msd_tb: $(wildcard rtl/*.sv) $(wildcard tb/*.sv) design.jso
 include flow/synth_rules.mk
 include flow/stages.mk
 include tests/netlist/targets.mk
+include scripts/views/views.mk
 
 # ============================================================================
 # CI and sign-off
@@ -63,8 +64,46 @@ include tests/netlist/targets.mk
 ci:
 	scripts/ci
 
-signoff:
-	signoff run signoff/aizawl_msd.toml -j 8
+# ============================================================================
+# Own checks on the final database and netlist
+# ============================================================================
+
+.PHONY: clock-reports own-checks record
+
+REPORT_DIR   := build/reports
+REPORT_SPEFS := ss $(HANDOFF_DIR)/aizawl_msd_ss_100C_1v60.spef ff $(HANDOFF_DIR)/aizawl_msd_ff_n40C_1v95.spef
+
+# Insertion delay and skew per domain, in every mode at both corners, on the
+# extracted parasitics of the hand-off views
+clock-reports: $(PNR_DIR)/6_final.odb $(HANDOFF_DIR)/aizawl_msd_ss_100C_1v60.spef $(HANDOFF_DIR)/aizawl_msd_ff_n40C_1v95.spef
+	mkdir -p $(REPORT_DIR)
+	set -e; for mode in func shift capture; do \
+	  for corner in ss ff; do \
+	    spef=$$(echo $(REPORT_SPEFS) | tr ' ' '\n' | sed -n "/^$$corner$$/{n;p}"); \
+	    REPORT_DB=$(PNR_DIR)/6_final.odb REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_SPEF=$$spef \
+	      openroad -no_init -exit scripts/insertion_report.tcl > $(REPORT_DIR)/insertion_$${mode}_$$corner.rpt; \
+	    sed -n '/^Insertion delay/,$$p' $(REPORT_DIR)/insertion_$${mode}_$$corner.rpt; \
+	  done; \
+	done
+
+own-checks: check-floorplan check-floorplan-case netsim netsim-cases clock-reports view-reports views-cases
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Every result from the committed files: the layout, the views, the sign-off
+# command and the project's own checks. Each part runs even when an earlier
+# one failed, and any failure fails the target.
+signoff: gds views
+	status=0; \
+	signoff run signoff/aizawl_msd.toml -j 8 || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# Renews runs/signoff.csv from a full run
+record: gds views
+	signoff run signoff/aizawl_msd.toml -j 8 --record
 
 clean:
 	rm -rf build/*

@@ -12,9 +12,8 @@ if {![grt::have_routes]} {
   fail "the global route stage left no routes"
 }
 
+# The layers come from set_routing_layers: met1 to met4
 set route_args [list \
-  -bottom_routing_layer  met1 \
-  -top_routing_layer     met4 \
   -output_drc            $pnr_dir/5_2_route_drc.rpt \
   -output_maze           $pnr_dir/maze.log \
   -verbose               1]

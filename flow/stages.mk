@@ -83,6 +83,9 @@ $(PNR_DIR)/4_place.odb: $(STAGE_STAMPS)/4_place $(PNR_DIR)/4_1_global_place.odb
 	$(OPENROAD) -log $(PNR_DIR)/4_place.log flow/repair.tcl
 
 .PHONY: FORCE
+
+# Run-time views made by pattern rules are kept, not removed as intermediates
+.SECONDARY:
 FORCE:
 
 # ============================================================================

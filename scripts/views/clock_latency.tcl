@@ -1,0 +1,86 @@
+# ----------------------------------------------------------------------------
+# clock_latency.tcl  Clock latency at every register pin, one corner
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] corners.tcl]
+
+proc fail {message} {
+  puts "FAIL clock latency: $message"
+  exit 1
+}
+
+set corner  $::env(VIEW_CORNER)
+set mode    $::env(VIEW_MODE)
+set table   $::env(LATENCY_TABLE)
+
+load_corner $corner
+set spef [corner_spef $corner]
+require_files $spef
+read_spef $spef
+check_parasitics
+read_mode $mode
+
+# ============================================================================
+# Clock pins
+# ============================================================================
+
+# Port 1 of every SRAM is tied off, with its clock pin on a tie cell. Those
+# pins are counted and left out; any other pin without a clock fails.
+proc tied_sram_clock {pin} {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ne $::sram_master} {
+    return 0
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return 0
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    if {[regexp {__conb_[0-9]+$} [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set clock_pins [all_registers -clock_pins]
+if {![llength $clock_pins]} {
+  fail "no register clock pins in $final_db"
+}
+
+# Every register in the design samples on the rising edge, so the rising
+# arrival at its pin is its latency from the clock port, derates included.
+set rows {}
+set tied 0
+foreach pin $clock_pins {
+  set name [get_full_name $pin]
+  if {[tied_sram_clock $pin]} {
+    incr tied
+    continue
+  }
+  set clocks [lmap clock [get_property $pin clocks] {get_full_name $clock}]
+  if {![llength $clocks]} {
+    fail "$mode $corner: no clock reaches $name"
+  }
+  if {[llength $clocks] > 1} {
+    fail "$mode $corner: $name has [llength $clocks] clocks ([join $clocks {, }]), not one"
+  }
+  set late  [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  foreach arrival [list $late $early] {
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      fail "$mode $corner: no clock arrival at $name"
+    }
+  }
+  lappend rows [format "%s\t%s\t%.4f\t%.4f" $name [lindex $clocks 0] $early $late]
+}
+
+if {![llength $rows]} {
+  fail "$mode $corner: every clock pin is tied off"
+}
+
+file mkdir [file dirname $table]
+set channel [open $table w]
+puts $channel "# tied\t$tied"
+puts $channel [join $rows "\n"]
+close $channel
+puts "Clock latency, mode $mode, corner $corner: [llength $rows] pins, $tied tied SRAM clock pins, in $table"
