@@ -645,7 +645,23 @@ rests on the typical-only SRAM model with a 10% derate and is an estimate.
 
 A track pair of 512 + 512 events takes 2 x 1,024 = 2,048 cycles of steps.
 The start (four reads, three wrap comparisons and the pipeline fill) and the
-end take at most 52 cycles, so the pair ends within 2,100 cycles. Static IR drop is at most 2.5%
-(45 mV at 1.8 V), with 5 mW per SRAM, an estimate from the typical-only
-model. Placed timing at the slow corner must be within 5% of the period
-before routing starts (-0.6 ns on clk_core, -0.5 ns on clk_rd).
+end take at most 52 cycles, so the pair ends within 2,100 cycles. Static IR
+drop is at most 2.5% (45 mV at 1.8 V), with 5 mW per SRAM, an estimate from
+the typical-only model. Placed timing at the slow corner must be within 5%
+of the period before routing starts (-0.6 ns on clk_core, -0.5 ns on
+clk_rd).
+
+Each fast tree is built by script from its controller's mux, which is a
+mux2_8 in the layout: two roots beside the mux, then branches, spines and
+leaves, each at the centre of the loads it drives, four inverter levels in
+all (clkinv_16, and clkinv_8 at the leaves), with a fan-out of four on the
+long root and branch wires. scan_clk has one buffer per controller beside
+its pin, and each branch is delayed until the three trees agree in shift.
+
+11 RTL freeze
+=============
+
+The RTL is frozen as of the change that keeps each bundle transfer's
+holding register from loading while its link is in reset. From then on an
+RTL change needs a reason from a report, a review finding or a failing
+test, named in its commit.

@@ -126,7 +126,7 @@ $(PNR_DIR)/5_cts.odb: $(STAGE_STAMPS)/5_cts $(PNR_DIR)/4_place.odb
 # Routing and the final database
 # ============================================================================
 
-.PHONY: route final gds
+.PHONY: route eco final gds
 
 ROUTE_THREADS ?= 8
 SRAM_GDS      := $(SRAM_KIT)/gds/$(SRAM).gds
@@ -136,6 +136,7 @@ GDS_LEFS      := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
                  $(VIEWS_DIR)/$(SRAM).lef
 
 route: $(PNR_DIR)/5_2_route.odb
+eco:   $(PNR_DIR)/5_3_eco.odb
 final: $(PNR_DIR)/6_final.odb
 gds:   $(PNR_DIR)/6_final.gds
 
@@ -145,8 +146,11 @@ $(STAGE_STAMPS)/5_1_grt: FORCE $(STAGE_STAMPS)/5_cts
 $(STAGE_STAMPS)/5_2_route: FORCE $(STAGE_STAMPS)/5_1_grt
 	@scripts/stamp $@ $(STAGE_STAMPS)/5_1_grt $(FLOW_TCL) flow/detail_route.tcl
 
-$(STAGE_STAMPS)/6_final: FORCE $(STAGE_STAMPS)/5_2_route
-	@scripts/stamp $@ $(STAGE_STAMPS)/5_2_route $(FLOW_TCL) flow/final.tcl
+$(STAGE_STAMPS)/5_3_eco: FORCE $(STAGE_STAMPS)/5_2_route
+	@scripts/stamp $@ $(STAGE_STAMPS)/5_2_route $(FLOW_TCL) flow/eco.tcl
+
+$(STAGE_STAMPS)/6_final: FORCE $(STAGE_STAMPS)/5_3_eco
+	@scripts/stamp $@ $(STAGE_STAMPS)/5_3_eco $(FLOW_TCL) flow/final.tcl
 
 $(STAGE_STAMPS)/6_gds: FORCE $(STAGE_STAMPS)/6_final
 	@scripts/stamp $@ $(STAGE_STAMPS)/6_final flow/stream_gds.py $(GDS_LEFS) $(SRAM_GDS) $(CELL_GDS)
@@ -159,8 +163,12 @@ $(PNR_DIR)/5_1_grt.odb: $(STAGE_STAMPS)/5_1_grt $(PNR_DIR)/5_cts.odb
 $(PNR_DIR)/5_2_route.odb: $(STAGE_STAMPS)/5_2_route $(PNR_DIR)/5_1_grt.odb
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(PNR_DIR)/5_2_route.log flow/detail_route.tcl
 
-$(PNR_DIR)/6_final.odb: $(STAGE_STAMPS)/6_final $(PNR_DIR)/5_2_route.odb
-	FINAL_FROM=5_2_route $(OPENROAD) -log $(PNR_DIR)/6_final.log flow/final.tcl
+# The fixes that the routed database still needs, as a script on it
+$(PNR_DIR)/5_3_eco.odb: $(STAGE_STAMPS)/5_3_eco $(PNR_DIR)/5_2_route.odb
+	THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(PNR_DIR)/5_3_eco.log flow/eco.tcl
+
+$(PNR_DIR)/6_final.odb: $(STAGE_STAMPS)/6_final $(PNR_DIR)/5_3_eco.odb
+	FINAL_FROM=5_3_eco $(OPENROAD) -log $(PNR_DIR)/6_final.log flow/final.tcl
 
 $(PNR_DIR)/6_final.gds: $(STAGE_STAMPS)/6_gds $(PNR_DIR)/6_final.odb
 	klayout -zz -r flow/stream_gds.py -rd routed_def=$(PNR_DIR)/6_final.def -rd out=$@ \

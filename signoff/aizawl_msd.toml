@@ -81,7 +81,7 @@ reason = "the tester strobes the defect stream one scan_clk period after the cap
 # Capture: chain ends of the fast domains
 [[crossing]]
 scheme = "static"
-from   = ["u_fifo.entry", "u_status_rd.holding", "u_fifo.u_write_state_sync.q", "u_status_core.u_source_far_reset.u_sync.q",
+from   = ["u_fifo.entry", "u_fifo.rd_drops", "u_fifo.read_ready", "u_status_core.u_source_far_reset.u_sync.q",
           "u_status_core.holding", "u_rtab.u_ram_hi.rdata", "u_tbuf.u_buf_a_hi.rdata"]
 to     = ["scan_out"]
 modes  = ["capture"]
@@ -90,8 +90,8 @@ reason = "the tester strobes scan_out only after the capture window, when the do
 # Function: chain ends
 [[crossing]]
 scheme = "other"
-from   = ["u_fifo.entry", "u_status_rd.holding", "u_fifo.u_write_state_sync.q", "u_status_core.u_source_far_reset.u_sync.q",
-          "u_status_core.holding", "u_rtab.u_ram_hi.rdata", "u_tbuf.u_buf_a_hi.rdata", "u_ring.ring_out_ack"]
+from   = ["u_fifo.entry", "u_fifo.rd_drops", "u_fifo.read_ready", "u_status_core.u_source_far_reset.u_sync.q",
+          "u_status_core.holding", "u_rtab.u_ram_hi.rdata", "u_tbuf.u_buf_a_hi.rdata", "u_ring.ring_out_hop"]
 to     = ["scan_out"]
 modes  = ["func"]
 reason = "scan_out is strobed only in shift and after capture, so its value in function is never observed"

@@ -10,64 +10,90 @@ clk_ring sets thresholds and padding and reads counters. It is one flat
 sky130hd block, `aizawl_msd`, with eight sky130_sram_2kbyte_1rw1r_32x512_8
 macros.
 
-![Placement, cells colored by unit](runs/trial-placement.png)
+![Final layout, metal and via layers](runs/final-layout.png)
 
-The picture shows the placed database of run 3 (gray: SRAMs; red: merger;
-blue: sort window; orange: region table logic; green: event FIFO; purple:
-level tracker and lanes).
+The picture shows the GDS of run 6 after its ECO stage: the eight SRAMs in
+two columns at the west and east edges, the logic between them, met4 and
+met5 supplies over all. runs/final-placement.png colors the same database's
+cells by unit.
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, reference model,
-constraints for three modes and the flow through placement with scan are in
-place, and a first clock-tree stage runs; its insertion delay misses the
-3.2 ns cap at the slow corner. Routing, GDS and the full sign-off run are
-not done yet.
+The design is **not signed off**. RTL, testbench, reference model, the
+constraints of three modes and the whole flow exist and run from committed
+scripts: synthesis, floorplan, placement with scan, hand-built clock trees,
+global and detailed routing on met1 to met4, a scripted ECO stage on the
+routed database, fill, GDS, hand-off views and the project's own checks.
+The RTL is frozen (commit `78c45d5`). The last sign-off run, made in parts
+on the database of run 6 (scripts of this commit, RTL of `78c45d5`), left
+antenna, parasitics, electrical, slack, routing, clocks and rtl open, and
+drc and lvs did not finish on it before this landing; every open item
+stands in signoff/pending with its figure.
 
-The table gives the targets against the measured results. Placement
-figures come from commit `88dce08` (run 3, before any clock tree), clock-tree
-figures from run 4 on that placement, and the bench and mutant figures from
-commit `f241bfb`; the run records are in runs/. Timing figures rest on the
-typical-only SRAM model with a 10% derate and are estimates where a path
-touches an SRAM.
+Figures come from run 6 (runs/06-first-route.rst) unless the source says
+otherwise. Timing figures rest on the typical-only SRAM model with a 10%
+derate and are estimates where a path touches an SRAM; power and IR drop
+rest on 5 mW per SRAM and are estimates too.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Bench, twelve runs | all pass | 12 of 12 pass | signoff --only bench, commit f241bfb |
+| Bench, twelve runs | all pass | 12 of 12 | signoff bench, run 6 |
+| Line / branch coverage | 90% / 90% | 100% / 99.3% (one exclusion) | signoff coverage, run 6 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 18 of 20 | signoff mutants, run 6 |
 | Track pair cycles (512 + 512 events) | at most 2,100 | 2,076 | workload run, FIGURE line |
-| Track pair events | at least 1,024 | 1,024 | workload run, FIGURE line |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 18 of 20 | signoff --only mutants, commit f241bfb |
-| Synthesized cells (planned 52,000 after the first synthesis; limit 74,000) | at most 111,000 | 52,442 | cell count, run 3 |
-| Utilization at floorplan | 46% | 45.98% | check_floorplan, run 3 |
-| Aspect ratio | 1.3 : 1 | 1.300 (2754 x 2119 um core) | check_floorplan, run 3 |
-| Placed setup WNS at ss, clk_core | at least -0.60 ns | +0.685 ns | placed database, run 3 |
-| Placed setup WNS at ss, clk_rd | at least -0.50 ns | +1.512 ns | placed database, run 3 |
-| Scan chains | 8, each in one domain | 2 clk_rd, 5 clk_core, 1 clk_ring | check_floorplan, run 3 |
-| Insertion delay at ss, clk_core / clk_rd (func) | at most 3.2 ns | 3.91 / 3.45 ns, missed | insertion report, run 4 |
-| Insertion delay at ss, scan_clk (shift) | at most 3.2 ns | 5.02 ns, missed | insertion report, run 4 |
-| Skew at ss, clk_core / clk_rd | at most 0.6 ns | 0.63 / 0.57 ns | insertion report, run 4 |
-| Hold after the tree at ff, func / shift / capture | at least 0 | +0.058 / +0.053 / +0.053 ns | run 4 (placement parasitics) |
-| IR drop, DRC, LVS, routed timing | see the requirements | not measured | no routing yet |
+| Synthesized cells | at most 111,000 | 52,442 | cell count, run 6 |
+| Utilization as the plan defines it | 46% | 45.99% | utilization report, run 6 |
+| Setup WNS, func and capture at ss | at least 0 | -0.119 ns, one endpoint, missed | signoff slack, run 6 |
+| Hold WNS, every mode at ff / ss | at least 0 | func +0.08 ns; shift -0.098 / -0.137 ns, missed | signoff slack, run 6 |
+| Insertion delay at ss, clk_core / clk_rd / scan_clk in shift | at most 3.2 ns | 3.044 / 2.671 / 3.198 ns, placement parasitics only | insertion report, run 6 |
+| Insertion delay at ss, clk_ring in capture | at most 4.0 ns | 2.879 ns, placement parasitics only | insertion report, run 6 |
+| Skew at ss, clk_core / scan_clk in shift | at most 0.6 / 0.8 ns | 0.522 / 0.522 ns, placement parasitics only | insertion report, run 6 |
+| Global route overflow | none | none | global route stage, run 6 |
+| Router violations after the ECO | none | 0 by the router; the sign-off trace finds 15 open trunk nets | signoff routing, run 6 |
+| Antenna | none | 7 nets | signoff antenna, run 6 |
+| DRC | clean | clean before the ECO stage; not rerun after it | signoff drc, run 6 |
+| LVS | clean | not finished | -- |
+| Static IR drop | at most 2.5% | 0.036% (supplies ideal at every met5 pin) | signoff ir, run 6 |
+| Power on the workload | -- | 105.5 mW (SRAMs 58.6 mW) | signoff power, run 6 |
+| Scan chains on the final netlist | 8, every bit through | 8 of 8 (839, 839, 1042 to 1047, 357) | make scan-sim, run 6 |
+| Four-state run, no unknown control output | 5 phases | 5 of 5 | make xsim, run 6 |
+| Clock controllers on the final netlist | 30 checks | 30 of 30 | make occ-netlist, run 6 |
+| Floorplan and scan targets | 62 items | 62 of 62 | check_floorplan, run 6 |
+
+Passed in run 6: lock, design, bench, coverage, mutants, size, structure,
+equiv, crossings, gatesim, power, ir, placement, macros, grid, corners, sdc,
+constrained and exceptions (several of them fail only on their own stale
+pending row, which this commit removes).
 
 ## Open items
 
-- The clock trees miss the insertion cap at ss (run 4): the builder's
-  binary tree takes five to six clkbuf_16 stages after the controller. A
-  hand-built upper tree with wider fanout is the next step.
-- Routing, GDS, extraction, the full sign-off run in every mode and corner,
-  hand-off views and coverage are not done.
+- Fifteen clock trunk nets (clk_rd spines and clk_core roots, all with the
+  double-width rule) are open in the routed database, which also leaves
+  them without parasitics and stops the extracted insertion report; 45
+  minimum-area markers sit on the same nets. The cause is not yet traced.
+- The antenna repair stacks diodes on long nets: after the ECO stage 1,174
+  pins at ss are over the slew limit, nearly all diodes, and 7 nets from the
+  west read-channel pins still break the ratio. Those nets want buffers, as
+  the SRAM inputs got.
+- Setup misses by 0.119 ns at ss on one FIFO-to-writer path; hold in shift
+  misses by up to 0.137 ns on the ring inputs, whose delay cells from the
+  ECO stage did not land on the failing paths.
+- The controllers' own registers on clk_rd see a 381 ps clock edge at
+  typical: the ECO's port buffer stands at the pin, 730 um from them.
+- The rtl check pairs 1,449 sort-window registers wrongly and reports 232
+  next-state differences; equiv against the synthesized netlist passes.
+- 53 cells in the netlist drive nothing: hierarchical synthesis keeps
+  logic at module outputs that the parent leaves unread.
 - The release bound of the sort window keeps the smallest open key taken at
-  the start of a walk (review case S5). Regions that close behind an older
-  open region wait until the walk ends, and a walk that closes more than
-  WINDOW_DEPTH of them drops and counts the rest. The bench run table_fill
-  shows 480 such drops.
+  the start of a walk (review case S5); table_fill shows 480 drops.
 - A walk with more than eight merges refuses the rest (counted in
   JOIN_LIMITS).
-- Two mutants survive, both by reasoning equal to the design (the forward
-  list's full flag, and the walk's padding register while the merger is
-  idle); no proof was run.
-- The SRAM timing rests on its typical-only model with a 10% derate, so
-  every SRAM-related figure is an estimate.
+- Two mutants survive, both by reasoning equal to the design; no proof was
+  run.
+- Weaknesses found and not mended: the FIFO's two reset-handshake bits can
+  cross a cycle apart; a held marker whose track was wholly dropped never
+  shows its length at an output; chain-end registers without reset leave
+  scan_out[0, 1, 5, 6] unknown after reset until first shifted.
 
 ## Tools
 
@@ -85,9 +111,9 @@ The test command, which CI runs, is:
 
 It runs the model's unit tests, checks the committed cases against their
 generator, runs the clock controller simulation, runs `signoff` on lock,
-design, bench and mutants, synthesizes, runs the flow through placement with
-scan, runs `signoff --early` on the placed database and holds it to the
-floorplan and scan targets. Other targets:
+design, bench, coverage and mutants, synthesizes, runs the flow through
+placement with scan, runs `signoff --early` on the placed database and
+holds it to the floorplan and scan targets. Other targets:
 
 | Target | Does |
 |---|---|
@@ -96,7 +122,15 @@ floorplan and scan targets. Other targets:
 | `make occ` | clock controller simulation |
 | `make synth` | synthesis into build/synth |
 | `make place` | floorplan, grid, global placement, scan stitching and repair |
-| `make signoff` | the whole sign-off command |
+| `make cts`, `make route`, `make eco`, `make gds` | clock trees, routing, the ECO stage, final database and GDS |
+| `make views` | GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, layout reports |
+| `make own-checks` | floorplan check, netlist simulations, clock reports, view reports and their bad cases |
+| `make signoff` | every result from a clean checkout, the sign-off command and the own checks |
+| `make record` | a full sign-off run that renews runs/signoff.csv |
+
+The build folder takes about 5 GB with a sign-off run; a full rebuild takes
+about three hours at the pinned thread counts (four, and eight for detailed
+routing).
 
 ## Layout
 
@@ -106,9 +140,9 @@ floorplan and scan targets. Other targets:
 | rtl/ | SystemVerilog RTL, one module per file |
 | tb/ | top-level testbench |
 | model/ | reference model, its tests and the case generator |
-| tests/ | generated bench cases, the clock controller bench, check cases |
+| tests/ | generated bench cases, clock controller and netlist benches, bad-input cases |
 | sdc/ | constraints for func, shift and capture, and the flow's |
 | flow/ | synthesis settings and the OpenROAD stages |
-| scripts/ | CI steps, floorplan check, cell count, layout picture |
+| scripts/ | CI steps, floorplan check, clock reports, views, cell count, layout pictures |
 | signoff/ | sign-off configuration and the locked limits |
 | runs/ | run table and run records |
