@@ -93,7 +93,7 @@ Sign-off on the ECO database
 Made in parts with separate output folders, since a whole run would not end
 before this landing: timing and layout (build/so-a), logic (so-logic),
 gatesim, power and IR (so-power), function (so-func), drc (so-drc) and lvs
-(so-lvs).
+(so-lvs). drc took 36 minutes and lvs 17.
 
 ======================  ========  ================================================
 Check                   Verdict   Figure or cause
@@ -123,6 +123,10 @@ slack                   open      setup -0.119 ns (one endpoint); hold in shift
                                   -0.137 ns at ss, -0.098 ns at ff
 clocks                  open      tree now built at every port; 381 ps edge at tt
                                   on the clk_rd controller's registers
+lvs                     open      9 of 10 items; the 15 open trunk nets, e.g.
+                                  clk_rd_spine_2_out in 4 pieces
+drc                     open      45 minimum-area errors (m3.6, m4.4a) at the
+                                  router's markers on the clk_core root nets
 ======================  ========  ================================================
 
 What the open items showed:

@@ -20,5 +20,5 @@ Run  Record                    Stage reached     WNS (ns)   TNS (ns)  Hold (ns) 
 3    03-trial-placement        placement         +0.685     0.00      +0.097      --        --     0.407 mm2
 4    04-clock-tree             clock tree        +0.549     0.00      +0.053      --        --     0.407 mm2
 5    05-clock-tree-levels      global route      +0.284     0.00      +0.063      0         --     0.407 mm2
-6    06-first-route            ECO, GDS          -0.119     -0.12     -0.137      0         open   0.527 mm2
+6    06-first-route            ECO, GDS          -0.119     -0.12     -0.137      0         45     0.527 mm2
 ===  ========================  ================  =========  ========  ==========  ========  =====  ==============

@@ -26,9 +26,9 @@ global and detailed routing on met1 to met4, a scripted ECO stage on the
 routed database, fill, GDS, hand-off views and the project's own checks.
 The RTL is frozen (commit `78c45d5`). The last sign-off run, made in parts
 on the database of run 6 (scripts of this commit, RTL of `78c45d5`), left
-antenna, parasitics, electrical, slack, routing, clocks and rtl open, and
-drc and lvs did not finish on it before this landing; every open item
-stands in signoff/pending with its figure.
+antenna, parasitics, electrical, slack, routing, clocks, lvs (the same 15
+open nets), drc (45 minimum-area errors on the same trunk) and rtl open;
+every open item stands in signoff/pending with its figure.
 
 Figures come from run 6 (runs/06-first-route.rst) unless the source says
 otherwise. Timing figures rest on the typical-only SRAM model with a 10%
@@ -49,10 +49,10 @@ rest on 5 mW per SRAM and are estimates too.
 | Insertion delay at ss, clk_ring in capture | at most 4.0 ns | 2.879 ns, placement parasitics only | insertion report, run 6 |
 | Skew at ss, clk_core / scan_clk in shift | at most 0.6 / 0.8 ns | 0.522 / 0.522 ns, placement parasitics only | insertion report, run 6 |
 | Global route overflow | none | none | global route stage, run 6 |
-| Router violations after the ECO | none | 0 by the router; the sign-off trace finds 15 open trunk nets | signoff routing, run 6 |
+| Router violations after the ECO | none | 0 by the router; the sign-off trace finds 15 open trunk nets and 45 minimum-area markers | signoff routing, run 6 |
 | Antenna | none | 7 nets | signoff antenna, run 6 |
-| DRC | clean | clean before the ECO stage; not rerun after it | signoff drc, run 6 |
-| LVS | clean | not finished | -- |
+| DRC | clean | 45 minimum-area errors on the clk_core root nets (clean before the ECO stage) | signoff drc, run 6 |
+| LVS | clean | 9 of 10 items; the 15 open trunk nets | signoff lvs, run 6 |
 | Static IR drop | at most 2.5% | 0.036% (supplies ideal at every met5 pin) | signoff ir, run 6 |
 | Power on the workload | -- | 105.5 mW (SRAMs 58.6 mW) | signoff power, run 6 |
 | Scan chains on the final netlist | 8, every bit through | 8 of 8 (839, 839, 1042 to 1047, 357) | make scan-sim, run 6 |
