@@ -147,3 +147,48 @@ check_floorplan 62 of 62, utilization 45.99% as the plan defines it. The
 extracted clock reports (``make clock-reports``, and the latency table of
 ``make views``) stop on the open trunk nets: "clk_core_root_0/Y drives 4
 pins without parasitics".
+
+Full sign-off run
+=================
+
+``signoff run signoff/aizawl_msd.toml --record`` on the same ECO database
+and GDS (RTL ``78c45d5``, scripts of ``5c645b4``), in one run of 34 minutes
+(drc the longest check at 34 minutes, lvs 19): SIGNOFF FAIL, 20 checks
+passed. The figures went to runs/signoff.csv. Excerpt:
+
+.. code-block:: text
+
+   PASS  lock, design, bench, size, coverage, structure, equiv, crossings,
+         grid, macros, gatesim, mutants, placement, corners, power,
+         exceptions, constrained, sdc, ir
+   OPEN  antenna      7 nets break an antenna rule: net17883 on met3 at
+                      u_input/word_sample[6]$_DFF_P_/D (ratio 8567.95, at most 6781.76) ...
+   OPEN  parasitics   15 of 59505 loaded nets have no or partial parasitics
+   OPEN  electrical   slew/func/ss: 1174 pins over; worst ANTENNA_1470/DIODE 16.78 ns
+                      capacitance/func/ss: 13 pins over; worst input17856/X 373.9 fF
+   OPEN  slack        setup/func/ss -0.11856 ns, u_fifo/entry[3][29] to u_writer/write_count[5]
+                      hold/shift/ss -0.13683 ns, ring_in_addr[0] to u_ring/ring_out_addr[0]
+   OPEN  clocks       slew/func/tt 380.69 ps (at most 150), u_clock_rd/u_sync_trigger/stage_1/CLK
+   OPEN  routing      15 of 59822 signal nets open; Min_Area met3 16, met4 29
+   OPEN  rtl          232 of 5654 registers' next states differ (sort window pairing)
+   OPEN  lvs          15 opens: clk_rd_spine_0_out is in 2 pieces ...
+   OPEN  drc          m3.6: 16, m4.4a: 29
+   FAIL  record       (the pending row written before the record existed)
+   figures: synth_cells=52436 cell_area_um2=5.2717e+05 power_mw=105.54
+            setup_slack_ns=-0.11856 hold_slack_ns=-0.13683 timed_endpoints=64623
+
+Two findings followed from this run:
+
+- The rtl check pairs registers by name. Synthesis widens the sort
+  window's two entry arrays into eight-entry words (entry_address[0..2] of
+  72 bits, entry_word[0..2] of 480), so the bit names say nothing about
+  the entry. The configuration now lists those registers as renamed by
+  synthesis ([[retimed]]); ``signoff run --only rtl`` on the same database
+  then passed every item but the stale pending row, with their logic
+  resting on the check's random runs.
+- The open trunk nets come from the ECO stage's second router session.
+  Extraction with OpenRCX of the database before the ECO stage left no
+  clock net in pieces; a trial on it that only ran a second global and
+  detailed route, changing nothing, left 46 of the 54 trunk-rule nets in
+  two to six pieces; the same trial with the 54 trunk wires destroyed
+  before the second session left none.
