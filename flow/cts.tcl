@@ -100,13 +100,16 @@ set rule [[ord::get_db_block] findNonDefaultRule $trunk_rule]
 # corner a clkbuf_16 takes 0.26 ns plus about 1.0 ns per pF, and a
 # clkinv_16 0.10 ns plus 0.66 ns per pF, so inverters drive the long wires
 # and the even count keeps the edge. Roots and branches fan out to four,
-# since their wires are long and a clkinv_16 input is 38 fF. The builder's
+# since their wires are long and a clkinv_16 input is 38 fF; spines take up
+# to 16 leaves, which with the bisection gives clk_core two roots (at 12 it
+# gave four, and the mux's stage rose to 0.69 ns at ss). The builder's
 # binary tree took five or six clkbuf_16 levels. Leaves also stay within a
 # span, since a long thin cluster at a macro edge made the latest leaf in
-# the first trial.
+# the first trial. A leaf takes at most 20 sinks, the constraints' fan-out
+# limit (clusters of 24 broke it in the first routed run).
 set tree_levels {
-  leaf    sky130_fd_sc_hd__clkinv_8   24  250
-  spine   sky130_fd_sc_hd__clkinv_16  12  0
+  leaf    sky130_fd_sc_hd__clkinv_8   20  250
+  spine   sky130_fd_sc_hd__clkinv_16  16  0
   branch  sky130_fd_sc_hd__clkinv_16  4   0
   root    sky130_fd_sc_hd__clkinv_16  4   0
 }
@@ -151,12 +154,14 @@ proc iterm_xy {iterm} {
 }
 
 # One buffer or inverter whose input joins the driving net and whose output
-# takes the given load pins over
+# takes the given load pins over. The output net is named apart from the
+# cell (NAME_out): a Verilog netlist or SPEF cannot hold a wire and an
+# instance of one name.
 proc add_tree_buffer {name master_name driver_net xy load_iterms} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
   set buffer [odb::dbInst_create $block $master $name]
-  set net    [odb::dbNet_create $block $name]
+  set net    [odb::dbNet_create $block ${name}_out]
   set output [expr {[$buffer findITerm X] ne "NULL" ? "X" : "Y"}]
   $net setSigType CLOCK
   foreach iterm $load_iterms {
@@ -220,10 +225,32 @@ foreach {clock root} $tree_roots {
 # Root, branch and spine nets carry the trunk rule; leaf nets are short and
 # many
 foreach net [[ord::get_db_block] getNets] {
-  if {[regexp {^clk_(rd|core|ring)_(root|spine)_[0-9]+$} [$net getName]]} {
+  if {[regexp {^clk_(rd|core|ring)_(root|spine)_[0-9]+_out$} [$net getName]]} {
     $net setNonDefaultRule $rule
   }
 }
+
+# clk_rd enters at the middle of the west edge and runs about 730 um along
+# the corridor to its controller. Driven from the port, the controller's
+# gate and synchronizer registers saw a 300 ps edge at typical (limit
+# 150 ps) in the first routed run, and a buffer at the pin still left
+# 381 ps. A clkbuf_8 beside the loads took 0.49 ns at ss behind the long
+# wire's 0.44 ns edge (trial on this stage), so a clkbuf_16 halfway splits
+# the wire in two. The clk_core pin sits above its controller, so that
+# port needs none.
+set port_net   [[ord::get_db_block] findNet clk_rd]
+set port_loads {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend port_loads [concat [iterm_xy $iterm] [list $iterm]]
+  }
+}
+lassign [centre $port_loads] load_x load_y
+lassign [port_xy clk_rd] pin_x pin_y
+add_tree_buffer clk_rd_port_buffer $clock_buffer $port_net \
+  [list [expr {($load_x + $pin_x) / 2}] [expr {($load_y + $pin_y) / 2}]] \
+  [lmap item $port_loads {lindex $item 2}]
+puts "clk_rd port buffer drives [llength $port_loads] controller pins"
 
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
@@ -282,6 +309,49 @@ foreach {clock root} $tree_roots {
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
+
+# ============================================================================
+# Ring inputs in shift
+# ============================================================================
+
+# In shift the tester's ring inputs count from the mean scan_clk arrival,
+# and the ring registers, behind the branch delayed to balance the trees,
+# are clocked after it: the first routed run missed hold there by 43 ps at
+# ff (16 endpoints), after this stage's repair had passed them on placement
+# parasitics with its 0.05 ns margin. A delay cell behind each ring input's
+# port buffer takes that buffer's loads; the inputs' setup budget is 16 ns
+# of 40. Pins are moved in the database, since the registers' names hold
+# brackets that get_pins reads as patterns.
+set delayed 0
+foreach port [[ord::get_db_block] getBTerms] {
+  if {![string match ring_in_* [$port getName]] || [$port getIoType] ne "INPUT"} {
+    continue
+  }
+  set port_buffer {}
+  foreach iterm [[$port getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend port_buffer [$iterm getInst]
+    }
+  }
+  if {[llength $port_buffer] != 1} {
+    fail "[$port getName] does not drive exactly one port buffer"
+  }
+  set output {}
+  foreach iterm [[lindex $port_buffer 0] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend output $iterm
+    }
+  }
+  set loads [lmap iterm [[[lindex $output 0] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set cell  [add_tree_buffer ring_input_delay_$delayed sky130_fd_sc_hd__dlygate4sd3_1 \
+    [[lindex $output 0] getNet] [iterm_xy [lindex $output 0]] $loads]
+  [[$cell findITerm X] getNet] setSigType SIGNAL
+  incr delayed
+}
+if {$delayed == 0} {
+  fail "no ring input found to delay"
+}
+puts "Delayed $delayed ring inputs"
 
 # ============================================================================
 # Port budgets on the built tree

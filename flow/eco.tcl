@@ -10,8 +10,6 @@ read_constraints
 
 set block       [ord::get_db_block]
 set tie_cell    sky130_fd_sc_hd__conb_1
-set diode_cell  sky130_fd_sc_hd__diode_2
-set max_fanout  20
 
 # ============================================================================
 # Helpers
@@ -21,35 +19,23 @@ proc net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
 }
 
-# A point the given distance out from a macro pin, away from the macro
-proc outside_pin {iterm distance} {
-  lassign [$iterm getAvgXY] found x y
-  set box [[$iterm getInst] getBBox]
-  set sides [list \
-    [expr {$y - [$box yMin]}] 0 -1 \
-    [expr {[$box yMax] - $y}] 0 1 \
-    [expr {$x - [$box xMin]}] -1 0 \
-    [expr {[$box xMax] - $x}] 1 0]
-  lassign [lrange [lsort -integer -stride 3 -index 0 $sides] 0 2] gap dx dy
-  return [list [expr {[um $x] + $dx * $distance}] [expr {[um $y] + $dy * $distance}]]
-}
-
 # ============================================================================
 # Net names
 # ============================================================================
 
-# The tree stage names each tree net after the cell that drives it, and a
-# Verilog netlist or SPEF cannot hold a wire and an instance of one name
-# apart, so those nets take a suffix.
-set renamed 0
+# A Verilog netlist or SPEF cannot hold a wire and an instance of one name
+# apart (the first routed run's tree nets shared their drivers' names), so
+# the stage stops on any such pair.
+set shared 0
 foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename ${name}_out
-    incr renamed
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    puts "Net [$net getName] shares its name with a cell"
+    incr shared
   }
 }
-puts "Renamed $renamed nets that shared a name with a cell"
+if {$shared > 0} {
+  fail "$shared nets share a name with a cell"
+}
 
 # ============================================================================
 # Router state
@@ -74,27 +60,12 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# ============================================================================
-# Diodes
-# ============================================================================
-
-# An SRAM input has a gate area of 0.06 um2, so the antenna repair of the
-# route stages kept adding diodes to nets into the macros, up to 88 on one
-# net, whose load then broke the slew limit by up to 27 ns. Every diode
-# goes; the SRAM inputs get buffers below, and the repair at the end of this
-# stage puts back only what the buffered nets still need.
-set removed 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $diode_cell} {
-    odb::dbInst_destroy $inst
-    incr removed
-  }
-}
-puts "Removed $removed diodes"
-
-# Cells already placed stay where they are; only new ones are legalized
+# Cells already placed stay where they are; only new and resized ones are
+# legalized
 set locked {}
+array set cell_before {}
 foreach inst [$block getInsts] {
+  set cell_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -102,126 +73,105 @@ foreach inst [$block getInsts] {
 }
 
 # ============================================================================
-# SRAM inputs
-# ============================================================================
-
-# A buffer 8 um out from each SRAM input pin takes the long wire on its own
-# input, four times the macro's gate area, and leaves the pin a short one.
-set buffered 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $sram_master} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [regexp {conb_1$} [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [get_pins $pin_name] \
-      -location [outside_pin $iterm 8.0] \
-      -buffer_name sram_input_buffer_$buffered -net_name sram_input_net_$buffered
-    incr buffered
-  }
-}
-puts "Buffered $buffered SRAM inputs"
-
-# ============================================================================
-# Leaf fan-out
-# ============================================================================
-
-# Leaf clusters of up to 24 sinks broke the constraints' fan-out limit of
-# 20, so a leaf with more gets a twin beside it on the same spine net, which
-# takes the eastern half of its sinks.
-set split 0
-foreach inst [$block getInsts] {
-  if {![regexp {^clk_(rd|core|ring)_leaf_[0-9]+$} [$inst getName]]} {
-    continue
-  }
-  set output [$inst findITerm Y]
-  set net    [$output getNet]
-  set sinks  [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[llength $sinks] <= $max_fanout} {
-    continue
-  }
-  set keyed  [lsort -integer -index 0 [lmap iterm $sinks {list [lindex [$iterm getAvgXY] 1] $iterm}]]
-  set moved  [lmap entry [lrange $keyed [expr {[llength $keyed] / 2}] end] {lindex $entry 1}]
-  set twin   [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_twin"]
-  set twin_net [odb::dbNet_create $block "[$inst getName]_twin_out"]
-  $twin_net setSigType CLOCK
-  foreach iterm $moved {
-    $iterm disconnect
-    $iterm connect $twin_net
-  }
-  [$twin findITerm A] connect [[$inst findITerm A] getNet]
-  [$twin findITerm Y] connect $twin_net
-  set location [$inst getLocation]
-  $twin setLocation [lindex $location 0] [lindex $location 1]
-  $twin setPlacementStatus PLACED
-  incr split
-}
-puts "Split $split leaves over a fan-out of $max_fanout"
-
-# ============================================================================
 # Clock ports
 # ============================================================================
 
-# clk_rd and clk_core reach their controllers' gates and six registers over
-# bare wire, 730 um of it from the clk_rd pin, which left a 300 ps edge at
-# typical on those clock pins. A clkbuf_16 beside each pin drives them.
-foreach port {clk_rd clk_core} {
-  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
-  set core [$block getCoreArea]
-  set x [expr {min(max($x, [um [$core xMin]] + 5.0), [um [$core xMax]] - 5.0)}]
-  set y [expr {min(max($y, [um [$core yMin]] + 5.0), [um [$core yMax]] - 5.0)}]
-  # insert_buffer appends a number to the names it is given
-  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
-    -load_pins [get_pins -of_objects [get_nets $port] -filter "direction == input"] \
-    -location [list $x $y] -buffer_name ${port}_port_buffer -net_name ${port}_port_out]]
-  [[$buffer findITerm X] getNet] setSigType CLOCK
-}
-
-# ============================================================================
-# Ring inputs in shift
-# ============================================================================
-
-# In shift the tester's ring inputs count from the mean scan_clk arrival,
-# and the ring registers, behind the branch delayed to balance the trees,
-# are clocked 0.23 ns after it at the fast corner, so their hold missed by
-# up to 43 ps with the tester's minimum of 0. A delay cell behind each ring
-# input's port buffer covers it; the inputs' setup budget is 16 ns of 40.
-set delayed 0
-foreach port [$block getBTerms] {
-  if {![string match ring_in_* [$port getName]] || [$port getIoType] ne "INPUT"} {
-    continue
+# One cell, placed at a point and legalized later, whose input joins the
+# driving net and whose output net (NAME_out) takes the load pins over
+proc add_buffer {name master_name driver_net xy loads} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set cell   [odb::dbInst_create $block $master $name]
+  set net    [odb::dbNet_create $block ${name}_out]
+  $net setSigType [$driver_net getSigType]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
   }
-  set port_buffer [lindex [lmap iterm [[$port getNet] getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}] 0]
-  set output [lindex [lmap iterm [$port_buffer getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-  set loads  [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}}]
-  lassign [$output getAvgXY] found x y
-  insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -load_pins [get_pins $loads] \
-    -location [list [um $x] [um $y]] -buffer_name ring_input_delay_$delayed -net_name ring_input_delay_net_$delayed
-  incr delayed
+  [$cell findITerm A] connect $driver_net
+  [$cell findITerm X] connect $net
+  lassign $xy x y
+  $cell setLocation [expr {[dbu $x] - [$master getWidth] / 2}] [expr {[dbu $y] - [$master getHeight] / 2}]
+  $cell setPlacementStatus PLACED
+  return $cell
 }
-puts "Delayed $delayed ring inputs"
+
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc centre_of {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found ix iy
+    set x [expr {$x + [um $ix]}]
+    set y [expr {$y + [um $iy]}]
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+proc pin_centre {port} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Sign-off wants a buffer between every port and its logic, and a tree
+# between a clock port and any register: the clk_core port met its
+# controller's gate and six registers directly (run 7). A clkbuf_4 at the
+# centre of those loads, beside the pin, adds the least delay to the tree.
+set core_loads [input_loads [$block findNet clk_core]]
+add_buffer clk_core_port_buffer sky130_fd_sc_hd__clkbuf_4 [$block findNet clk_core] \
+  [centre_of $core_loads] $core_loads
+puts "clk_core port buffer drives [llength $core_loads] controller pins"
+
+# The clk_rd buffer halfway along the corridor left a 152 ps edge at
+# typical on the controller's registers (limit 150 ps, run 7): it moves to
+# three quarters of the way from the pin.
+set rd_buffer [$block findInst clk_rd_port_buffer]
+if {$rd_buffer eq "NULL"} {
+  fail "no clk_rd port buffer"
+}
+lassign [centre_of [input_loads [[$rd_buffer findITerm X] getNet]]] load_x load_y
+lassign [pin_centre clk_rd] pin_x pin_y
+set master [$rd_buffer getMaster]
+$rd_buffer setPlacementStatus PLACED
+$rd_buffer setLocation \
+  [expr {[dbu [expr {$pin_x + 0.75 * ($load_x - $pin_x)}]] - [$master getWidth] / 2}] \
+  [expr {[dbu [expr {$pin_y + 0.75 * ($load_y - $pin_y)}]] - [$master getHeight] / 2}]
 
 # ============================================================================
-# Repair
+# Repair on extracted parasitics
 # ============================================================================
 
-# New nets have no global route yet, so placement parasitics stand in
-estimate_parasitics -placement
-repair_design
-# The extracted worst path ran 0.12 ns later than this estimate, so setup
-# is repaired with that margin
-repair_timing -setup -setup_margin 0.15 -repair_tns 100
+# The route stage's diodes sit on long nets whose drivers are weak: in run
+# 7 an o21ai_0 drove an SRAM input buffer over a long wire with 41 diodes,
+# 16.7 ns of edge at ss, which repair on global-route estimates had not
+# seen. The routed wires are therefore extracted (flow/extract.tcl, OpenRCX
+# with the platform's rules, in a session before this one) and repair works
+# on those; new and changed nets are estimated.
+set spef $pnr_dir/5_2_route.spef
+if {![file exists $spef]} {
+  fail "no extracted parasitics at $spef"
+}
+read_spef -corner ss $spef
+read_spef -corner ff $spef
+report_checks -path_delay max -format end -group_path_count 1
+repair_design -slew_margin 10 -cap_margin 15
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
 
+# A resized cell may have to move, so it is unlocked with the new ones
+foreach inst $locked {
+  if {[[$inst getMaster] getName] ne [lindex $cell_before([$inst getName]) 0]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 check_placement -verbose
@@ -229,14 +179,50 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Wires whose pins changed are rerouted whole
+# Wires whose pins changed, or whose cells changed master, place or
+# orientation, are rerouted whole
+array set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists cell_before($name)] && $cell_before($name) eq \
+      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      set touched([[$iterm getNet] getName]) 1
+    }
+  }
+}
+# Nets under the route stage's last markers are routed again as well
+set marked 0
+set marker_file $pnr_dir/5_2_route_drc.rpt
+if {![file exists $marker_file]} {
+  fail "no marker report from the route stage at $marker_file"
+}
+set channel [open $marker_file]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+    foreach source [split [string trim $sources] " "] {
+      if {[regexp {^net:(.+)$} $source -> name] && [$block findNet $name] ne "NULL"} {
+        if {![info exists touched($name)]} {
+          set touched($name) 1
+          incr marked
+        }
+      }
+    }
+  }
+}
+close $channel
+puts "Nets under the route stage's markers: $marked"
+
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
-  if {[info exists pins_before($name)] && $pins_before($name) eq [net_pins $net]} {
+  if {[info exists pins_before($name)] && $pins_before($name) eq [net_pins $net] && ![info exists touched($name)]} {
     continue
   }
   set wire [$net getWire]
@@ -246,6 +232,31 @@ foreach net [$block getNets] {
   incr rerouted
 }
 puts "Rerouting $rerouted nets"
+
+if {$rerouted == 0 && ![check_antennas]} {
+  global_route -end_incremental -congestion_report_file $pnr_dir/congestion_eco.rpt
+  puts "ECO: nothing to reroute"
+  save_stage 5_3_eco
+  exit
+}
+
+# A second router session breaks the trunk-rule nets that it reads back:
+# in the first routed run 15 of them came out in two to seven pieces
+# (parasitics and LVS saw the opens) with 45 minimum-area markers. On that
+# run's routed database, a trial that destroyed the 54 trunk wires before
+# the second session left every clock net whole in extraction. So whenever
+# this stage routes, the trunk nets are routed afresh too.
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr trunk_nets
+    }
+  }
+}
+puts "Routing $trunk_nets trunk-rule nets afresh"
 global_route -end_incremental -congestion_report_file $pnr_dir/congestion_eco.rpt
 
 # ============================================================================
@@ -267,5 +278,102 @@ while {[check_antennas] && $rounds < 3} {
 }
 check_antennas -report_file $pnr_dir/eco_antennas.rpt
 puts "ECO route: [detailed_route_num_drvs] violations"
+
+# ============================================================================
+# Notches at SRAM pins
+# ============================================================================
+
+# Where an SRAM pin stub lies off the met4 track, the router can leave the
+# pin on its own x and jog to the track 0.27 um above the macro edge,
+# leaving a notch between the pin's end and the jog that it marks as met4
+# spacing on that one net and cannot clear (run 7: din0[31] of
+# u_tbuf/u_buf_b_hi, in the route stage and again here). A met4 patch of
+# the net over the marker closes the notch. Only a single-net marker no
+# wider than the pin and inside its x span gets one.
+proc sram_pin_boxes {net} {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne $::sram_master} {
+      continue
+    }
+    set placed [$inst getBBox]
+    set ox [$placed xMin]
+    set oy [$placed yMin]
+    set width  [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set orient [$inst getOrient]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "met4"} {
+          continue
+        }
+        set xs [list [$box xMin] [$box xMax]]
+        set ys [list [$box yMin] [$box yMax]]
+        if {$orient in {MY R180}} {
+          set xs [lmap x $xs {expr {$width - $x}}]
+        } elseif {$orient ni {R0 MX}} {
+          fail "SRAM [$inst getName] has orientation $orient"
+        }
+        if {$orient in {MX R180}} {
+          set ys [lmap y $ys {expr {$height - $y}}]
+        }
+        lappend boxes [list \
+          [expr {$ox + [tcl::mathfunc::min {*}$xs]}] [expr {$oy + [tcl::mathfunc::min {*}$ys]}] \
+          [expr {$ox + [tcl::mathfunc::max {*}$xs]}] [expr {$oy + [tcl::mathfunc::max {*}$ys]}]]
+      }
+    }
+  }
+  return $boxes
+}
+
+set patched 0
+array set patch_seen {}
+set channel [open $pnr_dir/5_3_eco_drc.rpt]
+set lines [split [read $channel] "\n"]
+close $channel
+set type ""
+set net_name ""
+foreach line $lines {
+  if {[regexp {violation type:\s*(.*)$} $line -> type]} {
+    set net_name ""
+    continue
+  }
+  if {[regexp {^\s*srcs:\s*net:(\S+)\s*$} $line -> net_name]} {
+    continue
+  }
+  if {$type ne "Metal Spacing" || $net_name eq "" || \
+      ![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer met4} $line -> x0 y0 x1 y1]} {
+    continue
+  }
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set box [list [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+  foreach pin [sram_pin_boxes $net] {
+    lassign $pin px0 py0 px1 py1
+    lassign $box bx0 by0 bx1 by1
+    if {$bx0 >= $px0 && $bx1 <= $px1 && ($by0 == $py1 || $by1 == $py0)} {
+      if {[info exists patch_seen($net_name,$box)]} {
+        break
+      }
+      set patch_seen($net_name,$box) 1
+      # A patch path of the net's own wire: one point with a rectangle
+      set cx [expr {($bx0 + $bx1) / 2}]
+      set cy [expr {($by0 + $by1) / 2}]
+      set encoder [odb::dbWireEncoder]
+      $encoder append [$net getWire]
+      $encoder newPath [[ord::get_db_tech] findLayer met4] ROUTED
+      $encoder addPoint $cx $cy
+      $encoder addRect [expr {$bx0 - $cx}] [expr {$by0 - $cy}] [expr {$bx1 - $cx}] [expr {$by1 - $cy}]
+      $encoder end
+      puts "Patched the notch of $net_name at $x0 $y0 $x1 $y1"
+      incr patched
+      break
+    }
+  }
+}
+puts "Patched $patched notches at SRAM pins"
 
 save_stage 5_3_eco

@@ -38,6 +38,62 @@ proc route_globally {label} {
   puts "Global route after $label: no overflow"
 }
 
+# ============================================================================
+# SRAM inputs
+# ============================================================================
+
+# An SRAM input has a gate area of 0.06 um2 in the run-time LEF, so the
+# antenna repair kept adding diodes to nets into the macros (up to 88 on
+# one net in the first routed run, whose load then broke the slew limit).
+# A buffer 8 um out from each driven SRAM input takes the long wire on its
+# own input, four times the macro's gate area, and leaves the pin a short
+# one. The routed ECO stage did this in that run; here it comes before any
+# route.
+proc outside_pin {iterm distance} {
+  lassign [$iterm getAvgXY] found x y
+  set box [[$iterm getInst] getBBox]
+  set sides [list \
+    [expr {$y - [$box yMin]}] 0 -1 \
+    [expr {[$box yMax] - $y}] 0 1 \
+    [expr {$x - [$box xMin]}] -1 0 \
+    [expr {[$box xMax] - $x}] 1 0]
+  lassign [lrange [lsort -integer -stride 3 -index 0 $sides] 0 2] gap dx dy
+  return [list [expr {[um $x] + $dx * $distance}] [expr {[um $y] + $dy * $distance}]]
+}
+
+set buffered 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [regexp {conb_1$} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    # SRAM pin names are bus bits without escaped brackets, which get_pins
+    # takes literally
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set pins [get_pins $pin_name]
+    if {[llength $pins] != 1} {
+      fail "SRAM pin $pin_name not found"
+    }
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $pins \
+      -location [outside_pin $iterm 8.0] \
+      -buffer_name sram_input_buffer_$buffered -net_name sram_input_net_$buffered
+    incr buffered
+  }
+}
+if {$buffered == 0} {
+  fail "no SRAM input found to buffer"
+}
+puts "Buffered $buffered SRAM inputs"
+detailed_placement
+
 pin_access
 route_globally initial
 
@@ -50,8 +106,14 @@ report_placement_timing "at global route"
 
 # Setup is repaired in function. Hold is left to the tree stage's passes in
 # every mode, since one pass here in function alone would undo nothing there.
-repair_design
-repair_timing -setup -repair_tns 100
+# Long wires are split (max_wire_length), since in the first routed run
+# nets from the west read-channel pins ran several millimetres on met3 and
+# broke the antenna ratio after every diode round. The slew and
+# capacitance margins cover extraction: SRAM data outputs read up to
+# 34.4 fF there against their 27.56 fF limit. The setup margin covers the
+# 0.12 ns by which the extracted worst path was later than this estimate.
+repair_design -max_wire_length 600 -slew_margin 20 -cap_margin 25
+repair_timing -setup -setup_margin 0.10 -repair_tns 100
 
 # An incremental route around this legalization crashed in the router's
 # callback (addDirtyNet, signal 11), so the whole design is routed again.

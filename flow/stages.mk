@@ -147,7 +147,7 @@ $(STAGE_STAMPS)/5_2_route: FORCE $(STAGE_STAMPS)/5_1_grt
 	@scripts/stamp $@ $(STAGE_STAMPS)/5_1_grt $(FLOW_TCL) flow/detail_route.tcl
 
 $(STAGE_STAMPS)/5_3_eco: FORCE $(STAGE_STAMPS)/5_2_route
-	@scripts/stamp $@ $(STAGE_STAMPS)/5_2_route $(FLOW_TCL) flow/eco.tcl
+	@scripts/stamp $@ $(STAGE_STAMPS)/5_2_route $(FLOW_TCL) flow/extract.tcl flow/eco.tcl
 
 $(STAGE_STAMPS)/6_final: FORCE $(STAGE_STAMPS)/5_3_eco
 	@scripts/stamp $@ $(STAGE_STAMPS)/5_3_eco $(FLOW_TCL) flow/final.tcl
@@ -165,6 +165,7 @@ $(PNR_DIR)/5_2_route.odb: $(STAGE_STAMPS)/5_2_route $(PNR_DIR)/5_1_grt.odb
 
 # The fixes that the routed database still needs, as a script on it
 $(PNR_DIR)/5_3_eco.odb: $(STAGE_STAMPS)/5_3_eco $(PNR_DIR)/5_2_route.odb
+	EXTRACT_STAGE=5_2_route $(OPENROAD) -log $(PNR_DIR)/5_2_route_extract.log flow/extract.tcl
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(PNR_DIR)/5_3_eco.log flow/eco.tcl
 
 $(PNR_DIR)/6_final.odb: $(STAGE_STAMPS)/6_final $(PNR_DIR)/5_3_eco.odb
