@@ -38,6 +38,34 @@ if {$shared > 0} {
 }
 
 # ============================================================================
+# Weak drivers, found on extracted parasitics
+# ============================================================================
+
+# Read before any global route of this session: read after it, the
+# extracted parasitics stopped the later estimates on global routes
+# (EST-0005). The drivers found here are buffered below.
+set spef $pnr_dir/5_2_route.spef
+if {![file exists $spef]} {
+  fail "no extracted parasitics at $spef"
+}
+read_spef -corner ss $spef
+read_spef -corner ff $spef
+set weak {}
+foreach cell [get_cells *] {
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= 0.7} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    lappend weak [list $iterm $slew]
+  }
+}
+
+# ============================================================================
 # Router state
 # ============================================================================
 
@@ -147,22 +175,51 @@ $rd_buffer setLocation \
   [expr {[dbu [expr {$pin_y + 0.75 * ($load_y - $pin_y)}]] - [$master getHeight] / 2}]
 
 # ============================================================================
-# Repair on extracted parasitics
+# Weak drivers of long nets
 # ============================================================================
 
-# The route stage's diodes sit on long nets whose drivers are weak: in run
-# 7 an o21ai_0 drove an SRAM input buffer over a long wire with 41 diodes,
-# 16.7 ns of edge at ss, which repair on global-route estimates had not
-# seen. The routed wires are therefore extracted (flow/extract.tcl, OpenRCX
-# with the platform's rules, in a session before this one) and repair works
-# on those; new and changed nets are estimated.
-set spef $pnr_dir/5_2_route.spef
-if {![file exists $spef]} {
-  fail "no extracted parasitics at $spef"
+# Run 7 left 57 driver pins over the 0.75 ns slew limit at ss in sign-off,
+# nearly all o21ai_0 cells of the track buffers driving 1.4 mm to an SRAM
+# input buffer (worst 16.7 ns, with the antenna diodes of that wire), and
+# nor2_1 cells of the FIFO with 16 loads. repair_design counted none of
+# them as a slew violation, though the timer gave 15.8 ns on placement
+# parasitics too. So each driver whose slew on the extracted parasitics
+# (flow/extract.tcl, in a session before this one) is over 0.7 ns gets a
+# buf_8 beside it and another halfway to the centre of its loads.
+set split 0
+foreach entry $weak {
+  lassign $entry iterm slew
+  set net   [$iterm getNet]
+  set loads [input_loads $net]
+  if {![llength $loads]} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found dx dy
+  set dx [um $dx]
+  set dy [um $dy]
+  lassign [centre_of $loads] cx cy
+  set near [add_buffer weak_driver_${split}_a sky130_fd_sc_hd__buf_8 $net [list $dx $dy] $loads]
+  set mid  [add_buffer weak_driver_${split}_b sky130_fd_sc_hd__buf_8 [[$near findITerm X] getNet] \
+    [list [expr {($dx + $cx) / 2}] [expr {($dy + $cy) / 2}]] $loads]
+  puts [format "Weak driver %s/%s: %.2f ns on extracted parasitics, two buf_8 on its net" \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] $slew]
+  incr split
 }
-read_spef -corner ss $spef
-read_spef -corner ff $spef
-report_checks -path_delay max -format end -group_path_count 1
+puts "Buffered $split weak drivers"
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# Repair of slew, capacitance and setup on the global routes. On extracted
+# parasitics with estimates for new nets it put a clkdlybuf4s15_1 on a
+# 20-load net and lost 1.5 ns of setup (run 7b), so estimates serve here.
+# Should the global routes not serve the estimate, placement parasitics
+# stand in, and the log says so.
+if {[catch {estimate_parasitics -global_routing} message]} {
+  puts "Estimate on global routes failed ($message): placement parasitics stand in"
+  estimate_parasitics -placement
+}
 repair_design -slew_margin 10 -cap_margin 15
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 

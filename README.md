@@ -12,10 +12,9 @@ macros.
 
 ![Final layout, metal and via layers](runs/final-layout.png)
 
-The picture shows the GDS of run 6 after its ECO stage: the eight SRAMs in
-two columns at the west and east edges, the logic between them, met4 and
-met5 supplies over all. runs/final-placement.png colors the same database's
-cells by unit.
+The picture shows the GDS of run 7: the eight SRAMs in two columns at the
+west and east edges, the logic between them, met4 and met5 supplies over
+all. runs/final-placement.png colors the same database's cells by unit.
 
 ## Status
 
@@ -24,64 +23,58 @@ constraints of three modes and the whole flow exist and run from committed
 scripts: synthesis, floorplan, placement with scan, hand-built clock trees,
 global and detailed routing on met1 to met4, a scripted ECO stage on the
 routed database, fill, GDS, hand-off views and the project's own checks.
-The RTL is frozen (commit `78c45d5`). The last sign-off run, made in parts
-on the database of run 6 (scripts of this commit, RTL of `78c45d5`), left
-antenna, parasitics, electrical, slack, routing, clocks, lvs (the same 15
-open nets), drc (45 minimum-area errors on the same trunk) and rtl open;
-every open item stands in signoff/pending with its figure.
+The RTL is frozen (commit `78c45d5`).
 
-Figures come from run 6 (runs/06-first-route.rst) unless the source says
-otherwise. Timing figures rest on the typical-only SRAM model with a 10%
-derate and are estimates where a path touches an SRAM; power and IR drop
-rest on 5 mW per SRAM and are estimates too.
+The last full sign-off run was made on the database of run 7
+(runs/07-whole-trunks.rst; RTL of `78c45d5`, flow scripts of this commit):
+SIGNOFF FAIL with 27 checks passed, among them routing, antenna,
+parasitics, clocks, DRC, LVS, rtl and equiv; setup slack and electrical
+(slew) are open, and both stand in signoff/pending with their figures.
+
+Figures come from run 7 unless the source says otherwise. Timing figures
+rest on the typical-only SRAM model with a 10% derate and are estimates
+where a path touches an SRAM; power and IR drop rest on 5 mW per SRAM and
+are estimates too.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Bench, twelve runs | all pass | 12 of 12 | signoff bench, run 6 |
-| Line / branch coverage | 90% / 90% | 100% / 99.3% (one exclusion) | signoff coverage, run 6 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 18 of 20 | signoff mutants, run 6 |
+| Bench, twelve runs | all pass | 12 of 12 | signoff bench, run 7 |
+| Line / branch coverage | 90% / 90% | 100% / 99.3% (one exclusion) | signoff coverage, run 7 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 30 of 30 / 18 of 20 | signoff mutants, run 7 |
 | Track pair cycles (512 + 512 events) | at most 2,100 | 2,076 | workload run, FIGURE line |
-| Synthesized cells | at most 111,000 | 52,442 | cell count, run 6 |
-| Utilization as the plan defines it | 46% | 45.99% | utilization report, run 6 |
-| Setup WNS, func and capture at ss | at least 0 | -0.119 ns, one endpoint, missed | signoff slack, run 6 |
-| Hold WNS, every mode at ff / ss | at least 0 | func +0.08 ns; shift -0.098 / -0.137 ns, missed | signoff slack, run 6 |
-| Insertion delay at ss, clk_core / clk_rd / scan_clk in shift | at most 3.2 ns | 3.044 / 2.671 / 3.198 ns, placement parasitics only | insertion report, run 6 |
-| Insertion delay at ss, clk_ring in capture | at most 4.0 ns | 2.879 ns, placement parasitics only | insertion report, run 6 |
-| Skew at ss, clk_core / scan_clk in shift | at most 0.6 / 0.8 ns | 0.522 / 0.522 ns, placement parasitics only | insertion report, run 6 |
-| Global route overflow | none | none | global route stage, run 6 |
-| Router violations after the ECO | none | 0 by the router; the sign-off trace finds 15 open trunk nets and 45 minimum-area markers | signoff routing, run 6 |
-| Antenna | none | 7 nets | signoff antenna, run 6 |
-| DRC | clean | 45 minimum-area errors on the clk_core root nets (clean before the ECO stage) | signoff drc, run 6 |
-| LVS | clean | 9 of 10 items; the 15 open trunk nets | signoff lvs, run 6 |
-| Static IR drop | at most 2.5% | 0.036% (supplies ideal at every met5 pin) | signoff ir, run 6 |
-| Power on the workload | -- | 105.5 mW (SRAMs 58.6 mW) | signoff power, run 6 |
-| Scan chains on the final netlist | 8, every bit through | 8 of 8 (839, 839, 1042 to 1047, 357) | make scan-sim, run 6 |
-| Four-state run, no unknown control output | 5 phases | 5 of 5 | make xsim, run 6 |
-| Clock controllers on the final netlist | 30 checks | 30 of 30 | make occ-netlist, run 6 |
-| Floorplan and scan targets | 62 items | 62 of 62 | check_floorplan, run 6 |
+| Synthesized cells | at most 111,000 | 52,436 | signoff size, run 7 |
+| Utilization as the plan defines it | 46% | 45.99% | utilization report, run 7 |
+| Setup WNS, func and capture at ss | at least 0 | -0.391 ns, 8 endpoints, missed | signoff slack, run 7 |
+| Hold WNS, every mode and corner | at least 0 | +0.053 ns | signoff slack, run 7 |
+| Insertion delay at ss, clk_core / clk_rd / scan_clk in shift | at most 3.2 ns | 3.129 / 2.980 / 2.990 ns | clock reports on extracted parasitics, run 7 |
+| Insertion delay at ss, clk_ring in capture | at most 4.0 ns | 2.731 ns | clock reports on extracted parasitics, run 7 |
+| Skew at ss, clk_core / clk_rd / scan_clk in shift | at most 0.6 / 0.6 / 0.8 ns | 0.365 / 0.344 / 0.429 ns | clock reports on extracted parasitics, run 7 |
+| Global route overflow | none | none | global route stage, run 7 |
+| Routing, antenna | clean | clean (the ECO stage patches one notch at an SRAM pin) | signoff routing, antenna, run 7 |
+| DRC | clean | clean (density not checked; SRAMs are black boxes) | signoff drc, run 7 |
+| LVS | clean | clean (SRAMs are black boxes) | signoff lvs, run 7 |
+| Static IR drop | at most 2.5% | 0.04% (0.655 mV, supplies ideal at every met5 pin) | signoff ir, run 7 |
+| Power on the workload | -- | 105.8 mW | signoff power, run 7 |
+| Scan chains on the final netlist | 8, every bit through | 8 of 8 (839, 839, 1042 to 1047, 357) | make scan-sim, run 7 |
+| Four-state run, no unknown control output | 5 phases | 5 of 5 | make xsim, run 7 |
+| Clock controllers on the final netlist | 30 checks | 30 of 30 | make occ-netlist, run 7 |
+| Floorplan and scan targets | 62 items | 62 of 62 | check_floorplan, run 7 |
 
-Passed in run 6: lock, design, bench, coverage, mutants, size, structure,
-equiv, crossings, gatesim, power, ir, placement, macros, grid, corners, sdc,
-constrained and exceptions (several of them fail only on their own stale
-pending row, which this commit removes).
+Passed in run 7: lock, design, bench, coverage, mutants, size, structure,
+equiv, rtl, crossings, gatesim, power, ir, placement, macros, grid,
+routing, antenna, parasitics, clocks, corners, sdc, constrained,
+exceptions, drc, lvs and goals. Open: slack and electrical.
 
 ## Open items
 
-- Fifteen clock trunk nets (clk_rd spines and clk_core roots, all with the
-  double-width rule) are open in the routed database, which also leaves
-  them without parasitics and stops the extracted insertion report; 45
-  minimum-area markers sit on the same nets. The cause is not yet traced.
-- The antenna repair stacks diodes on long nets: after the ECO stage 1,174
-  pins at ss are over the slew limit, nearly all diodes, and 7 nets from the
-  west read-channel pins still break the ratio. Those nets want buffers, as
-  the SRAM inputs got.
-- Setup misses by 0.119 ns at ss on one FIFO-to-writer path; hold in shift
-  misses by up to 0.137 ns on the ring inputs, whose delay cells from the
-  ECO stage did not land on the failing paths.
-- The controllers' own registers on clk_rd see a 381 ps clock edge at
-  typical: the ECO's port buffer stands at the pin, 730 um from them.
-- The rtl check pairs 1,449 sort-window registers wrongly and reports 232
-  next-state differences; equiv against the synthesized netlist passes.
+- Setup misses by 0.391 ns at ss in func and capture on 8 endpoints
+  (u_tbuf/u_buf_a_hi/rdata[27] to an address pin of u_rtab/u_ram_lo): the
+  ECO stage's buffer pairs on weak drivers added delay that its setup
+  repair, on placement parasitics, did not see.
+- 128 pins at ss are over the 0.75 ns slew limit (worst 2.745 ns at a
+  buffer input that the ECO stage's repair placed on placement
+  parasitics); at ff one unused SRAM port-1 address pin sees 0.1365 ns
+  against the SRAM's own 0.04 ns. Run 6 had 1,174 such pins.
 - 53 cells in the netlist drive nothing: hierarchical synthesis keeps
   logic at module outputs that the parent leaves unread.
 - The release bound of the sort window keeps the smallest open key taken at
@@ -90,6 +83,18 @@ pending row, which this commit removes).
   JOIN_LIMITS).
 - Two mutants survive, both by reasoning equal to the design; no proof was
   run.
+- The rtl check compares the sort window's entry registers, which
+  synthesis widens and renames, only through its random runs (listed as
+  renamed in the configuration); equiv compares them with the synthesized
+  netlist by name.
+- repair_design counted no slew violation on nets whose timer slew was
+  15.8 ns (a weak o21ai_0 on a 1.4 mm wire); the ECO stage buffers such
+  drivers itself, from extracted parasitics. The cause inside the repair
+  was not found.
+- The ECO stage's estimate on global routes stops (EST-0005) once its new
+  cells are in, so its repair runs on placement parasitics (run 7).
+- One SRAM pin (din0[31] of u_tbuf/u_buf_b_hi) needs a met4 patch from the
+  ECO stage: the router leaves a notch there that it cannot clear.
 - Weaknesses found and not mended: the FIFO's two reset-handshake bits can
   cross a cycle apart; a held marker whose track was wholly dropped never
   shows its length at an output; chain-end registers without reset leave
