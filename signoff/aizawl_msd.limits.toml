@@ -102,3 +102,10 @@ max = 2100
 [[goal]]
 figure = "bench_track_pair_events"   # events in that pair: both tracks full
 min = 1024
+
+# Outline, fixed at RTL freeze: 1.3:1 and 46% of the core for the frozen
+# netlist's cells (about 407,000 um2) and eight SRAMs (2,276,308 um2), with the
+# die margin; about 2,775 x 2,140 um
+[[goal]]
+figure = "die_area_um2"
+max = 5950000
