@@ -14,6 +14,38 @@ read_verilog $::env(NETLIST)
 link_design $design_name
 set_dont_use $dont_use_cells
 
+# ============================================================================
+# Constant drivers
+# ============================================================================
+
+# Synthesis maps logic whose inputs are tied inside another module before it
+# can see the constant, so some gates drive a fixed value (SRAM data bits of
+# the track buffers that no writer sets). Such a net is skipped by
+# repair_design, yet sign-off times its slew: run 7 had 15.8 ns there. Each
+# one is driven by a tie cell instead, which repair_tie_fanout below places
+# at its loads, and the gates left without loads are removed. Case analysis
+# is not read yet, so only netlist constants count.
+set tie_cell  sky130_fd_sc_hd__conb_1
+set tie_count 0
+foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+  set value [sta::pin_sim_logic_value $pin]
+  if {$value ni {0 1}} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst  [$iterm getInst]
+  set net   [$iterm getNet]
+  if {[[$inst getMaster] getName] eq $tie_cell || $net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set tie [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $tie_cell] constant_tie_$tie_count]
+  $iterm disconnect
+  [$tie findITerm [expr {$value ? "HI" : "LO"}]] connect $net
+  incr tie_count
+}
+eliminate_dead_logic
+puts "Tied $tie_count constant driver outputs"
+
 read_constraints
 check_constraints
 
@@ -74,7 +106,6 @@ source $flow_dir/macros.tcl
 # Outer strips and taps
 # ============================================================================
 
-set tie_cell sky130_fd_sc_hd__conb_1
 clear_outer_strips
 
 tapcell \

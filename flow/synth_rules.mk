@@ -12,7 +12,7 @@ SYNTH_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              NUM_CORES=$(SYNTH_THREADS)
 
 SYNTH_RESULTS = $(SYNTH_DIR)/results/sky130hd/aizawl_msd/base
-SYNTH_INPUTS  = $(wildcard rtl/*.sv) $(wildcard sdc/*) flow/synth.mk
+SYNTH_INPUTS  = $(wildcard rtl/*.sv) $(wildcard sdc/*) flow/synth.mk flow/synth_clean.tcl flow/synth_names.py
 
 .PHONY: synth
 synth: $(SYNTH_DIR)/aizawl_msd.v $(SYNTH_DIR)/cells.txt
@@ -23,10 +23,17 @@ synth: $(SYNTH_DIR)/aizawl_msd.v $(SYNTH_DIR)/cells.txt
 $(SYNTH_DIR)/stamp: FORCE
 	@scripts/stamp $@ $(SYNTH_INPUTS)
 
+SYNTH_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+                $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+
+# ORFS keeps module boundaries, so logic behind outputs that a parent leaves
+# unread stays; flow/synth_clean.tcl removes it across the boundaries.
 $(SYNTH_DIR)/aizawl_msd.v: $(SYNTH_DIR)/stamp
-	rm -f $(SYNTH_RESULTS)/1_synth.odb
+	rm -f $(SYNTH_RESULTS)/1_synth.odb $(SYNTH_RESULTS)/1_2_yosys.v $(SYNTH_RESULTS)/1_1_yosys_canonicalize.rtlil
 	TMPDIR=/tmp $(SYNTH_ORFS) synth
-	cp $(SYNTH_RESULTS)/1_2_yosys.v $@
+	SYNTH_IN=$(SYNTH_RESULTS)/1_2_yosys.v SYNTH_OUT=$(SYNTH_DIR)/clean.v LIBERTY="$(SYNTH_LIBERTY)" \
+	  yosys -q -l $(SYNTH_DIR)/clean.log -c flow/synth_clean.tcl
+	python3 flow/synth_names.py $(SYNTH_DIR)/clean.v $@
 
 $(SYNTH_DIR)/cells.txt: $(SYNTH_DIR)/aizawl_msd.v scripts/cell_count
 	python3 scripts/cell_count $< --top aizawl_msd > $@.partial
