@@ -235,22 +235,37 @@ foreach net [[ord::get_db_block] getNets] {
 # gate and synchronizer registers saw a 300 ps edge at typical (limit
 # 150 ps) in the first routed run, and a buffer at the pin still left
 # 381 ps. A clkbuf_8 beside the loads took 0.49 ns at ss behind the long
-# wire's 0.44 ns edge (trial on this stage), so a clkbuf_16 halfway splits
-# the wire in two. The clk_core pin sits above its controller, so that
-# port needs none.
-set port_net   [[ord::get_db_block] findNet clk_rd]
-set port_loads {}
-foreach iterm [$port_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend port_loads [concat [iterm_xy $iterm] [list $iterm]]
+# wire's 0.44 ns edge, so a clkbuf_16 splits the wire. Halfway along, it
+# left a 152 ps edge at typical on the controller's registers (run 7), so
+# it stands at three quarters of the way from the pin.
+proc port_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [concat [iterm_xy $iterm] [list $iterm]]
+    }
   }
+  return $loads
 }
-lassign [centre $port_loads] load_x load_y
+
+set port_net  [[ord::get_db_block] findNet clk_rd]
+set rd_loads  [port_loads $port_net]
+lassign [centre $rd_loads] load_x load_y
 lassign [port_xy clk_rd] pin_x pin_y
 add_tree_buffer clk_rd_port_buffer $clock_buffer $port_net \
-  [list [expr {($load_x + $pin_x) / 2}] [expr {($load_y + $pin_y) / 2}]] \
-  [lmap item $port_loads {lindex $item 2}]
-puts "clk_rd port buffer drives [llength $port_loads] controller pins"
+  [list [expr {$pin_x + 0.75 * ($load_x - $pin_x)}] [expr {$pin_y + 0.75 * ($load_y - $pin_y)}]] \
+  [lmap item $rd_loads {lindex $item 2}]
+puts "clk_rd port buffer drives [llength $rd_loads] controller pins"
+
+# Sign-off wants a buffer between every port and its logic, and the clk_core
+# pin, which sits above its controller, met the controller's gate and six
+# registers directly (run 7). A clkbuf_4 at the centre of those loads adds
+# the least delay to the tree.
+set port_net   [[ord::get_db_block] findNet clk_core]
+set core_loads [port_loads $port_net]
+add_tree_buffer clk_core_port_buffer sky130_fd_sc_hd__clkbuf_4 $port_net [centre $core_loads] \
+  [lmap item $core_loads {lindex $item 2}]
+puts "clk_core port buffer drives [llength $core_loads] controller pins"
 
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
@@ -370,7 +385,8 @@ report_placement_timing "after the tree"
 
 set hold_margin 0.05
 
-repair_timing -setup
+# The setup margin is carried on to routing; see the global route stage
+repair_timing -setup -setup_margin 0.15
 repair_timing -hold -hold_margin $hold_margin
 
 set_placement_padding -masters $tie_cell -left 1 -right 1

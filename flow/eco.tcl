@@ -38,32 +38,33 @@ if {$shared > 0} {
 }
 
 # ============================================================================
-# Weak drivers, found on extracted parasitics
+# Extracted timing
 # ============================================================================
 
+# The route stage's database, extracted in a session of its own
+# (flow/extract.tcl), gives the slack and slew that this stage starts from.
 # Read before any global route of this session: read after it, the
-# extracted parasitics stopped the later estimates on global routes
-# (EST-0005). The drivers found here are buffered below.
+# extracted parasitics stopped the later estimates on global routes.
 set spef $pnr_dir/5_2_route.spef
 if {![file exists $spef]} {
   fail "no extracted parasitics at $spef"
 }
 read_spef -corner ss $spef
 read_spef -corner ff $spef
-set weak {}
-foreach cell [get_cells *] {
-  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
-    set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew <= 0.7} {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
-      continue
-    }
-    lappend weak [list $iterm $slew]
-  }
+
+proc setup_wns {} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
 }
+
+proc slew_count {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  tee -variable report -quiet {report_check_types -max_slew -violators -format end}
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  return [regexp -all {\(VIOLATED\)} $report]
+}
+
+set extracted_wns [setup_wns]
+puts [format "Extracted at ss: setup WNS %.3f ns, %d pins over the slew limit" $extracted_wns [slew_count]]
 
 # ============================================================================
 # Router state
@@ -78,6 +79,14 @@ set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.00
 global_route -congestion_iterations 50 -congestion_report_file $pnr_dir/congestion_eco_start.rpt
+
+# The estimate comes before the incremental mode, which refuses it
+# (EST-0005, run 7); in that mode the repairs below re-estimate the nets
+# they change on their incremental global routes, so they see their edits.
+estimate_parasitics -global_routing
+set estimated_wns [setup_wns]
+puts [format "Estimated on global routes at ss: setup WNS %.3f ns, %d pins over the slew limit" \
+  $estimated_wns [slew_count]]
 
 array set pins_before {}
 foreach net [$block getNets] {
@@ -101,127 +110,21 @@ foreach inst [$block getInsts] {
 }
 
 # ============================================================================
-# Clock ports
-# ============================================================================
-
-# One cell, placed at a point and legalized later, whose input joins the
-# driving net and whose output net (NAME_out) takes the load pins over
-proc add_buffer {name master_name driver_net xy loads} {
-  set block  [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master_name]
-  set cell   [odb::dbInst_create $block $master $name]
-  set net    [odb::dbNet_create $block ${name}_out]
-  $net setSigType [$driver_net getSigType]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  [$cell findITerm A] connect $driver_net
-  [$cell findITerm X] connect $net
-  lassign $xy x y
-  $cell setLocation [expr {[dbu $x] - [$master getWidth] / 2}] [expr {[dbu $y] - [$master getHeight] / 2}]
-  $cell setPlacementStatus PLACED
-  return $cell
-}
-
-proc input_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-proc centre_of {iterms} {
-  set x 0.0
-  set y 0.0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found ix iy
-    set x [expr {$x + [um $ix]}]
-    set y [expr {$y + [um $iy]}]
-  }
-  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
-}
-
-proc pin_centre {port} {
-  set box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
-  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
-# Sign-off wants a buffer between every port and its logic, and a tree
-# between a clock port and any register: the clk_core port met its
-# controller's gate and six registers directly (run 7). A clkbuf_4 at the
-# centre of those loads, beside the pin, adds the least delay to the tree.
-set core_loads [input_loads [$block findNet clk_core]]
-add_buffer clk_core_port_buffer sky130_fd_sc_hd__clkbuf_4 [$block findNet clk_core] \
-  [centre_of $core_loads] $core_loads
-puts "clk_core port buffer drives [llength $core_loads] controller pins"
-
-# The clk_rd buffer halfway along the corridor left a 152 ps edge at
-# typical on the controller's registers (limit 150 ps, run 7): it moves to
-# three quarters of the way from the pin.
-set rd_buffer [$block findInst clk_rd_port_buffer]
-if {$rd_buffer eq "NULL"} {
-  fail "no clk_rd port buffer"
-}
-lassign [centre_of [input_loads [[$rd_buffer findITerm X] getNet]]] load_x load_y
-lassign [pin_centre clk_rd] pin_x pin_y
-set master [$rd_buffer getMaster]
-$rd_buffer setPlacementStatus PLACED
-$rd_buffer setLocation \
-  [expr {[dbu [expr {$pin_x + 0.75 * ($load_x - $pin_x)}]] - [$master getWidth] / 2}] \
-  [expr {[dbu [expr {$pin_y + 0.75 * ($load_y - $pin_y)}]] - [$master getHeight] / 2}]
-
-# ============================================================================
-# Weak drivers of long nets
-# ============================================================================
-
-# Run 7 left 57 driver pins over the 0.75 ns slew limit at ss in sign-off,
-# nearly all o21ai_0 cells of the track buffers driving 1.4 mm to an SRAM
-# input buffer (worst 16.7 ns, with the antenna diodes of that wire), and
-# nor2_1 cells of the FIFO with 16 loads. repair_design counted none of
-# them as a slew violation, though the timer gave 15.8 ns on placement
-# parasitics too. So each driver whose slew on the extracted parasitics
-# (flow/extract.tcl, in a session before this one) is over 0.7 ns gets a
-# buf_8 beside it and another halfway to the centre of its loads.
-set split 0
-foreach entry $weak {
-  lassign $entry iterm slew
-  set net   [$iterm getNet]
-  set loads [input_loads $net]
-  if {![llength $loads]} {
-    continue
-  }
-  lassign [$iterm getAvgXY] found dx dy
-  set dx [um $dx]
-  set dy [um $dy]
-  lassign [centre_of $loads] cx cy
-  set near [add_buffer weak_driver_${split}_a sky130_fd_sc_hd__buf_8 $net [list $dx $dy] $loads]
-  set mid  [add_buffer weak_driver_${split}_b sky130_fd_sc_hd__buf_8 [[$near findITerm X] getNet] \
-    [list [expr {($dx + $cx) / 2}] [expr {($dy + $cy) / 2}]] $loads]
-  puts [format "Weak driver %s/%s: %.2f ns on extracted parasitics, two buf_8 on its net" \
-    [[$iterm getInst] getName] [[$iterm getMTerm] getName] $slew]
-  incr split
-}
-puts "Buffered $split weak drivers"
-
-# ============================================================================
 # Repair
 # ============================================================================
 
-# Repair of slew, capacitance and setup on the global routes. On extracted
-# parasitics with estimates for new nets it put a clkdlybuf4s15_1 on a
-# 20-load net and lost 1.5 ns of setup (run 7b), so estimates serve here.
-# Should the global routes not serve the estimate, placement parasitics
-# stand in, and the log says so.
-if {[catch {estimate_parasitics -global_routing} message]} {
-  puts "Estimate on global routes failed ($message): placement parasitics stand in"
-  estimate_parasitics -placement
-}
+# Repair of slew, capacitance and setup on the global routes. The setup
+# margin is the gap by which the extracted worst slack lies below the
+# estimate on this database, plus 0.05 ns, so that a repair on estimates
+# reaches the extracted target.
+set setup_margin [expr {max(0.05, $estimated_wns - $extracted_wns + 0.05)}]
+puts [format "Setup margin %.3f ns" $setup_margin]
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 15
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+puts [format "After repair on global routes at ss: setup WNS %.3f ns, %d pins over the slew limit" \
+  [setup_wns] [slew_count]]
 
 # A resized cell may have to move, so it is unlocked with the new ones
 foreach inst $locked {

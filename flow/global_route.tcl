@@ -104,7 +104,10 @@ report_placement_timing "at global route"
 # Repair
 # ============================================================================
 
-# Setup is repaired in function. Hold is left to the tree stage's passes in
+# Setup is repaired in function, with margin for the later extraction:
+# the merger's two-cycle path from a track buffer read on the east column to
+# a region table address on the west column read +0.219 ns here and
+# +0.094 ns extracted after detailed routing (run 7). Hold is left to the tree stage's passes in
 # every mode, since one pass here in function alone would undo nothing there.
 # Long wires are split (max_wire_length), since in the first routed run
 # nets from the west read-channel pins ran several millimetres on met3 and
@@ -112,8 +115,13 @@ report_placement_timing "at global route"
 # capacitance margins cover extraction: SRAM data outputs read up to
 # 34.4 fF there against their 27.56 fF limit. The setup margin covers the
 # 0.12 ns by which the extracted worst path was later than this estimate.
+# Case analysis is lifted for repair_design, which passes over nets that it
+# holds constant.
+set setup_margin 0.25
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -max_wire_length 600 -slew_margin 20 -cap_margin 25
-repair_timing -setup -setup_margin 0.10 -repair_tns 100
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 # An incremental route around this legalization crashed in the router's
 # callback (addDirtyNet, signal 11), so the whole design is routed again.
@@ -122,6 +130,7 @@ route_globally repair
 
 estimate_parasitics -global_routing
 report_placement_timing "after repair"
+slew_summary "after repair"
 
 # ============================================================================
 # Antennas
@@ -129,11 +138,54 @@ report_placement_timing "after repair"
 
 # The SRAM copy carries gate areas on its inputs, so nets into the macros
 # are judged too. The margin covers the later detailed route's detours.
+proc slew_summary {label} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  tee -variable report -quiet {report_check_types -max_slew -violators -format end}
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set count 0
+  set worst 0.0
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+      incr count
+      set worst [expr {max($worst, $slew)}]
+    } elseif {[regexp {VIOLATED} $line]} {
+      fail "unread slew report line: $line"
+    }
+  }
+  set diodes 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+      incr diodes
+    }
+  }
+  puts [format "Slew %s: %d pins over the limit, worst %.3f ns, %d antenna diodes" $label $count $worst $diodes]
+  return $count
+}
+
 repair_antennas -iterations 5 -ratio_margin 30
+estimate_parasitics -global_routing
+slew_summary "after antenna repair"
+
+# Diodes load the nets they protect. Should they break the slew limit, the
+# nets are repaired, the design routed again and the antennas repaired
+# once more.
+set round 0
+while {[slew_summary "before round $round"] > 0 && $round < 2} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin 20 -cap_margin 25
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  detailed_placement
+  route_globally slew_$round
+  repair_antennas -iterations 5 -ratio_margin 30
+  estimate_parasitics -global_routing
+  incr round
+}
+
 check_placement -verbose
 check_antennas -report_file $pnr_dir/grt_antennas.rpt
 
 estimate_parasitics -global_routing
+slew_summary "at the end of the stage"
 report_design_area
 report_placement_timing "after antenna repair"
 

@@ -27,7 +27,13 @@ check_constraints
 
 estimate_parasitics -placement
 buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
+
+# repair_design passes over a net that case analysis holds constant, and
+# func holds scan_en and test_mode low, which fixes nets that toggle in
+# shift and capture. The analysis is lifted for the repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_placement_timing "after repair"
 
 # conb_1 beside some cells breaks npc.2, so it keeps one free site each side

@@ -36,6 +36,20 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef  = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # ----------------------------------------------------------------------------
+# SRAM pins held to the SDC's slew limit
+# ----------------------------------------------------------------------------
+
+# The SRAM's Liberty (typical view only) limits its address and write-mask
+# pins to 0.04 ns, an edge that no sky130hd cell gives at the slow corner
+# and few at the fast one. The SDC's 0.75 ns limit holds them instead, and
+# the flow repairs against that limit with a run-time copy of the view that
+# leaves the pin limit out (with it, repair_design stops at RSZ-0090).
+[[timing.macro_pin]]
+name   = ["u_tbuf/u_buf_*/u_macro/addr0*", "u_tbuf/u_buf_*/u_macro/addr1*", "u_tbuf/u_buf_*/u_macro/wmask0*",
+          "u_rtab/u_ram_*/u_macro/addr0*", "u_rtab/u_ram_*/u_macro/addr1*", "u_rtab/u_ram_*/u_macro/wmask0*"]
+reason = "the SRAM's 0.04 ns limit on address and mask pins is met by no sky130hd cell at the slow corner; the SDC's 0.75 ns limit holds them"
+
+# ----------------------------------------------------------------------------
 # Scan, added after synthesis
 # ----------------------------------------------------------------------------
 
