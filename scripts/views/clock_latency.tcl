@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] clock_drivers.tcl]
 
 proc fail {message} {
   puts "FAIL clock latency: $message"
@@ -18,7 +19,11 @@ set spef [corner_spef $corner]
 require_files $spef
 read_spef $spef
 check_parasitics
-read_mode $mode
+
+# The top's tree drives each clock pin, so the latency it balances starts at
+# the pin. The latency with the constraints' driving cell on the pin, as the
+# insertion report and sign-off see it, follows once that cell is applied.
+read_mode_without_clock_drivers $mode
 
 # ============================================================================
 # Clock pins
@@ -48,8 +53,19 @@ if {![llength $clock_pins]} {
 }
 
 # Every register in the design samples on the rising edge, so the rising
-# arrival at its pin is its latency from the clock port, derates included.
-set rows {}
+# arrival at its pin is its latency from the clock pin, derates included
+proc arrivals {pin} {
+  set late  [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  foreach arrival [list $late $early] {
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      fail "$::mode $::corner: no clock arrival at [get_full_name $pin]"
+    }
+  }
+  return [list $early $late]
+}
+
+set timed {}
 set tied 0
 foreach pin $clock_pins {
   set name [get_full_name $pin]
@@ -64,14 +80,17 @@ foreach pin $clock_pins {
   if {[llength $clocks] > 1} {
     fail "$mode $corner: $name has [llength $clocks] clocks ([join $clocks {, }]), not one"
   }
-  set late  [get_property $pin arrival_max_rise]
-  set early [get_property $pin arrival_min_rise]
-  foreach arrival [list $late $early] {
-    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-      fail "$mode $corner: no clock arrival at $name"
-    }
-  }
-  lappend rows [format "%s\t%s\t%.4f\t%.4f" $name [lindex $clocks 0] $early $late]
+  lappend timed [list $pin $name [lindex $clocks 0] [arrivals $pin]]
+}
+
+apply_held_clock_drivers
+
+set rows {}
+foreach entry $timed {
+  lassign $entry pin name clock at_pin
+  lassign $at_pin early late
+  lassign [arrivals $pin] driven_early driven_late
+  lappend rows [format "%s\t%s\t%.4f\t%.4f\t%.4f\t%.4f" $name $clock $early $late $driven_early $driven_late]
 }
 
 if {![llength $rows]} {

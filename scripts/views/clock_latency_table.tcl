@@ -36,18 +36,21 @@ foreach mode $modes {
         set tied($mode,$corner) [lindex $fields 1]
         continue
       }
-      if {[llength $fields] != 4} {
+      if {[llength $fields] != 6} {
         fail "$path: unread line '$line'"
       }
-      lassign $fields pin clock early late
-      if {![string is double -strict $early] || ![string is double -strict $late]} {
-        fail "$path: no latency on '$line'"
+      lassign $fields pin clock early late driven_early driven_late
+      foreach value [list $early $late $driven_early $driven_late] {
+        if {![string is double -strict $value]} {
+          fail "$path: no latency on '$line'"
+        }
       }
       if {[info exists clock_of($mode,$pin)] && $clock_of($mode,$pin) ne $clock} {
         fail "$mode: $pin is on $clock_of($mode,$pin) at one corner and on $clock at $corner"
       }
       set clock_of($mode,$pin) $clock
       set latency($mode,$corner,$pin) [list $early $late]
+      set driven($mode,$corner,$pin) [list $driven_early $driven_late]
       incr count
     }
     if {!$count} {
@@ -93,44 +96,61 @@ foreach mode $modes {
 close $channel
 
 # ============================================================================
-# Summary
+# Latency per clock pin of the block
 # ============================================================================
 
 # The controllers' own registers run on the free-running clock ahead of the
-# gate, so they are summarized apart from the tree they feed.
-proc group_of {pin clock} {
+# gate and meet the tree only there, so they are summarized apart from the
+# tree that their clock pin feeds.
+proc sinks_of {pin} {
   if {[regexp {^u_clock_(rd|core)/} $pin]} {
-    return "$clock controller"
+    return controller
   }
-  return $clock
+  return tree
 }
 
-set lines {}
-set heading [format "%-8s %-20s %6s" mode clock pins]
-foreach corner $corners {
-  append heading [format "  %-12s %6s %6s %6s %6s" $corner min max mean spread]
+proc spread {values} {
+  set values [lsort -real $values]
+  set low  [lindex $values 0]
+  set high [lindex $values end]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return [list $low $high $mean]
 }
-lappend lines "Late rising arrival at the clock pins (ns), from the clock port"
-lappend lines $heading
+
+set port_header [list mode corner clock_pin sinks pins early_min_ns late_min_ns late_max_ns late_mean_ns \
+  driven_late_max_ns driven_late_mean_ns]
+set port_rows [list [join $port_header "\t"]]
+set lines {}
+lappend lines "Clock latency per clock pin of the block (ns): rising edge, late unless named early"
+lappend lines "From the pin, and, as driven, from the input of the constraints' driving cell on the pin"
+lappend lines [format "%-8s %-13s %-9s %-10s %6s %7s %7s %7s %7s   %7s %7s" \
+  mode corner pin sinks pins "early" min max mean "driven" mean]
 
 foreach mode $modes {
   array unset members
   foreach pin $pins($mode) {
-    lappend members([group_of $pin $clock_of($mode,$pin)]) $pin
+    lappend members([list $clock_of($mode,$pin) [sinks_of $pin]]) $pin
   }
-  foreach group [lsort [array names members]] {
-    set line [format "%-8s %-20s %6d" $mode $group [llength $members($group)]]
-    foreach corner $corners {
-      set values [lsort -real [lmap pin $members($group) {lindex $latency($mode,$corner,$pin) 1}]]
-      set low  [lindex $values 0]
-      set high [lindex $values end]
-      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-      append line [format "  %-12s %6.3f %6.3f %6.3f %6.3f" "" $low $high $mean [expr {$high - $low}]]
+  foreach corner $corners {
+    foreach group [lsort [array names members]] {
+      lassign $group clock sinks
+      set names $members($group)
+      set early_low [lindex [spread [lmap pin $names {lindex $latency($mode,$corner,$pin) 0}]] 0]
+      lassign [spread [lmap pin $names {lindex $latency($mode,$corner,$pin) 1}]] low high mean
+      lassign [spread [lmap pin $names {lindex $driven($mode,$corner,$pin) 1}]] driven_low driven_high driven_mean
+      lappend port_rows [join [list $mode $corner $clock $sinks [llength $names] \
+        [format %.3f $early_low] [format %.3f $low] [format %.3f $high] [format %.3f $mean] \
+        [format %.3f $driven_high] [format %.3f $driven_mean]] "\t"]
+      lappend lines [format "%-8s %-13s %-9s %-10s %6d %7.3f %7.3f %7.3f %7.3f   %7.3f %7.3f" \
+        $mode $corner $clock $sinks [llength $names] $early_low $low $high $mean $driven_high $driven_mean]
     }
-    lappend lines $line
   }
   lappend lines "$mode: $tied($mode,[lindex $corners 0]) tied port-1 SRAM clock pins left out"
 }
+
+set channel [open $report_dir/clock_latency_ports.tsv w]
+puts $channel [join $port_rows "\n"]
+close $channel
 
 set channel [open $report_dir/clock_latency_summary.txt w]
 foreach line $lines {
