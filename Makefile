@@ -55,6 +55,7 @@ $(BENCH_DIR)/Vaizawl_msd_tb: $(wildcard rtl/*.sv) $(wildcard tb/*.sv) design.jso
 include flow/synth_rules.mk
 include flow/stages.mk
 include tests/netlist/targets.mk
+include tests/fifo_reset/targets.mk
 include scripts/views/views.mk
 
 # ============================================================================
@@ -72,21 +73,31 @@ ci:
 
 REPORT_DIR   := build/reports
 REPORT_SPEFS := ss $(HANDOFF_DIR)/aizawl_msd_ss_100C_1v60.spef ff $(HANDOFF_DIR)/aizawl_msd_ff_n40C_1v95.spef
+REPORT_CASE  := tests/cases/insertion_capture_rows_missing
 
 # Insertion delay and skew per domain, in every mode at both corners, on the
-# extracted parasitics of the hand-off views
+# extracted parasitics of the hand-off views, and one table of them all.
+# The table must then fail on the bad case, whose capture report lacks the
+# fast domains' rows.
 clock-reports: $(PNR_DIR)/6_final.odb $(HANDOFF_DIR)/aizawl_msd_ss_100C_1v60.spef $(HANDOFF_DIR)/aizawl_msd_ff_n40C_1v95.spef
-	mkdir -p $(REPORT_DIR)
+	mkdir -p $(REPORT_DIR)/logs $(REPORT_DIR)/cases
 	set -e; for mode in func shift capture; do \
 	  for corner in ss ff; do \
 	    spef=$$(echo $(REPORT_SPEFS) | tr ' ' '\n' | sed -n "/^$$corner$$/{n;p}"); \
 	    REPORT_DB=$(PNR_DIR)/6_final.odb REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_SPEF=$$spef \
-	      openroad -no_init -exit scripts/insertion_report.tcl > $(REPORT_DIR)/insertion_$${mode}_$$corner.rpt; \
-	    sed -n '/^Insertion delay/,$$p' $(REPORT_DIR)/insertion_$${mode}_$$corner.rpt; \
+	      REPORT_FILE=$(REPORT_DIR)/insertion_$${mode}_$$corner.rpt \
+	      openroad -no_init -exit scripts/insertion_report.tcl > $(REPORT_DIR)/logs/insertion_$${mode}_$$corner.log 2>&1 \
+	      || { grep '^FAIL' $(REPORT_DIR)/logs/insertion_$${mode}_$$corner.log; exit 1; }; \
 	  done; \
 	done
+	tclsh scripts/insertion_report.tcl table $(REPORT_DIR) $(REPORT_DIR)/insertion_delay.tsv "func shift capture" "ss ff"
+	tclsh scripts/insertion_report.tcl table $(REPORT_CASE) $(REPORT_DIR)/cases/insertion_delay.tsv capture ss \
+	  > $(REPORT_DIR)/cases/insertion_delay.out 2>&1; \
+	  status=$$?; cat $(REPORT_DIR)/cases/insertion_delay.out; \
+	  test $$status -ne 0 && grep -q '^FAIL insertion delay: .*insertion_capture_ss.rpt: no row for clk_rd clk_rd tree' $(REPORT_DIR)/cases/insertion_delay.out
 
-own-checks: check-floorplan check-floorplan-case netsim netsim-cases clock-reports view-reports views-cases
+own-checks: check-floorplan check-floorplan-case netsim netsim-cases clock-reports view-reports views-cases \
+            fifo-reset fifo-reset-case
 
 # ============================================================================
 # Sign-off
