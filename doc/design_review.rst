@@ -62,7 +62,7 @@ numbered S1 to S6.
      - high
      - The FIFO resets as one unit, each side's reset synchronized into the
        other, and both pointers are held at zero (plan 8).
-     - reset_rd; reset_core
+     - reset_rd; reset_core; FIFO one-side reset runs (verification 5)
    * - R5
      - One trigger opened both controllers, so cross-domain paths were
        captured.

@@ -149,4 +149,144 @@ functional-period pulses per trigger in capture, no pulse in the controller
 that was not triggered, no pulse narrower than half the functional period
 while the mode changes, no functional pulse in shift, scan_clk passing in
 shift, and the functional clock passing in func. The cell models have no
-delay, so glitch freedom is shown at the logic level only.
+delay, so this run shows glitch freedom at the logic level only; section 6
+gives the same checks with the routed netlist's delays.
+
+5 Event FIFO resets
+===================
+
+``tests/fifo_reset/run`` resets one side of the event FIFO alone while
+records flow, with the FIFO's own reset synchronizers, in Icarus. The
+two-flop synchronizers are replaced by a model that can make one
+reset-handshake bit (ready or hold) cross a clock edge later than the other
+and a pointer bit that changed within 0.5 ns of an edge resolve one edge
+late, so that the handshake is exercised as it can behave on silicon. The
+sweep is given below.
+
+===================  ===========================================================
+Parameter            Values
+===================  ===========================================================
+Side reset           write (clk_rd) or read (clk_core)
+Synchronizer skew    none; pointers only; ready bit late; hold bit late
+Fill at the reset    2 to 15 entries after a read pause, or steady traffic
+Reset pulse          1 ns or 150 ns
+Clock phase          clk_core 0.05 to 1.80 ns after clk_rd, in 0.25 ns steps
+Reset offset         0.37 to 55.27 ns in 6.1 ns steps over the 60 ns pattern
+===================  ===========================================================
+
+Every record taken after the write side left reset must be read exactly
+once, in order and intact, and the drop counter must rise by exactly the
+records not taken. Records unread when a reset begins, and those taken in
+the first four clk_rd edges after a read-side reset, may be lost. The read
+side must show empty during its own reset and within four clk_core edges
+of a write-side reset, and at least 40 records must pass after each reset.
+At commit ``e13c343`` all 2,560 cases passed (181,175 records checked, 8,640
+handshake bits crossed a cycle late). Two broken copies made at run time
+must fail: a read side that ignores the write side's hold (1,280 cases fail,
+with stale and repeated records and wedges), and a write pointer crossing
+without its register (14 cases fail, all with the hold bit late).
+
+The run found one gap. After a read-side reset the two records taken before
+the write side sees it (three with the ready bit late) are written and then
+flushed, and they count in RD_RECORDS but not in RD_DROPS. Overlapping
+resets of both sides, the test_mode reset bypass and the marker path are not
+exercised by this run.
+
+6 Clock controller waveforms with delays
+========================================
+
+``tests/occ/msd_clock_controller_timed_tb.sv`` drives both controllers with
+clk_rd at 10 ns, clk_core at 12 ns and scan_clk at 40 ns, and watches every
+edge at each controller's output (the clock mux u_clock_rd/u_mux/u_cell and
+u_clock_core/u_mux/u_cell) and, on the netlist, at every clock pin behind the
+two trees. It runs the sequence of section 4 (func, six capture triggers,
+shift with triggers given, capture after shift, return to func and twelve
+rounds of mode changes) and makes 32 checks. Each trigger must give exactly
+two pulses at the output and at every clock pin of its domain, with each
+high phase within 0.5 ns of half the functional period, rising edges one
+period apart to within 0.01 ns, and no edge in the other domain. In shift
+every probe must repeat scan_clk edge for edge, and with scan_clk held low
+no probe may rise while triggers are given. No probe may rise while capture
+and shift change places, and over the whole run no high or low phase may be
+shorter than half the functional period less 0.5 ns (4.5 ns on clk_rd,
+5.5 ns on clk_core). The bench prints ``N passed, M failed``, exits with an
+error on any failure and writes its figures to ``build/occ_timed/waveforms.tsv``.
+
+The RTL run simulates the two controllers of ``rtl/`` with the kit's
+functional cell models at zero delay. The netlist runs take the final
+netlist of run 7 (``build/pnr/6_final.v`` of ``build/pnr/6_final.odb``)
+with the kit's timing cell models (FUNCTIONAL not defined, Icarus Verilog 13
+with ``-gspecify -ginterconnect -T max``) and an SDF per corner. OpenSTA's
+``write_sdf`` writes the SDF from the database, the corner's cell Liberty and
+the extracted SPEF of the hand-off views, one session per corner
+(``scripts/views/sdf.tcl``). The SDF carries no OCV derate.
+
+Icarus reads an SDF of the whole block too slowly to use, so
+``tests/occ/timed_netlist.py`` keeps the clock network alone: the 7,577 cells
+in the fan-in of the two muxes, the trees and the 6,909 clock pins at their
+ends (1,678 on clk_rd, 5,231 on clk_core, eight of them SRAM clk0 pins). Its
+delays come from the whole block's SDF, so the cells left out still load
+every edge. Per corner, 7,567 cells and 15,134 wires were annotated with no
+error and no unmatched path. The eight SRAM cells take no arcs, since the
+SRAM model has no specify block, and their wire delays are annotated. Icarus
+applies no timing check, so the checks of 6,915 cells were read and not
+used.
+
+The pulse figures below were measured at each controller's output and over
+every clock pin of the domain, over four triggers per domain (run 7, 32 of 32
+checks passed in each run).
+
+========  =========================  ===============  ==============  ============  ==================  =========  =============  ========
+Domain    Source                     Point            High (ns)       Spacing (ns)  Trigger to first    Pulses     Narrowest      Glitches
+                                                                                    pulse (ns)          per        phase (ns)
+                                                                                                        trigger
+========  =========================  ===============  ==============  ============  ==================  =========  =============  ========
+clk_rd    RTL                        output           5.000           10.000        30.300 to 39.800    2          5.000          0
+clk_rd    netlist+SDF ss_100C_1v60   output           5.186           10.000        33.809 to 41.709    2          4.814          0
+clk_rd    netlist+SDF ss_100C_1v60   1,678 pins       5.129 to 5.153  10.000        34.912 to 43.140    2          4.847          0
+clk_rd    netlist+SDF ff_n40C_1v95   output           5.046           10.000        30.799 to 40.299    2          4.954          0
+clk_rd    netlist+SDF ff_n40C_1v95   1,678 pins       5.015 to 5.036  10.000        31.239 to 40.872    2          4.964          0
+clk_core  RTL                        output           6.000           12.000        38.300 to 44.200    2          6.000          0
+clk_core  netlist+SDF ss_100C_1v60   output           6.232           12.000        39.398 to 45.298    2          5.768          0
+clk_core  netlist+SDF ss_100C_1v60   5,231 pins       6.136 to 6.168  12.000        40.933 to 47.182    2          5.832          0
+clk_core  netlist+SDF ff_n40C_1v95   output           6.061           12.000        38.687 to 44.587    2          5.939          0
+clk_core  netlist+SDF ff_n40C_1v95   5,231 pins       6.014 to 6.036  12.000        39.286 to 45.331    2          5.964          0
+========  =========================  ===============  ==============  ============  ==================  =========  =============  ========
+
+Every run also counted no extra or missing edge in shift and no rising edge
+while capture and shift changed places. The trigger passes a two-stage
+synchronizer and the counter, so the first pulse follows the trigger by three
+to four functional periods plus the insertion delay. The high phases are
+longer than half the period because the gate and the mux rise faster than
+they fall. The clk_core pin figures include the eight SRAM clock pins, whose
+load comes from the SRAM's typical-only model, so they are estimates.
+
+The insertion delay that the same runs measured in func, from the clock port
+to the clock pins, is given below as a check of the annotation.
+
+========  =============  ==================  ===================
+Domain    Corner         func (ns)           shift, scan_clk (ns)
+========  =============  ==================  ===================
+clk_rd    ss_100C_1v60   2.512 to 2.840      2.519 to 2.847
+clk_rd    ff_n40C_1v95   0.939 to 1.072      0.967 to 1.100
+clk_core  ss_100C_1v60   2.633 to 2.982      2.441 to 2.790
+clk_core  ff_n40C_1v95   0.986 to 1.131      0.949 to 1.094
+========  =============  ==================  ===================
+
+With the constraints' 5% late derate applied, the ss maxima (2.982 and
+2.840 ns) come within 2 ps of the clock reports of run 7 (3.129 ns on
+clk_core, 2.980 ns on clk_rd), so the tree's delays were taken in full.
+
+``make occ-timed`` writes both SDF files and runs the RTL and both corners,
+and ``make occ-timed-case`` runs the bad input. In
+``tests/cases/occ_timed_latch_bypassed`` the clk_core gate is replaced by an
+AND of the clock and its enable. At ss the bench then fails 5 checks. Each
+clk_core trigger gives three pulses at the output and at all 5,231 pins, and
+each entry into capture from func leaves a runt. The narrowest phase is
+0.990 ns at the output and 0.894 ns at a clock pin, while clk_rd still
+passes.
+
+The simulator drops a pulse that is shorter than the delay of the path it
+enters, as a cell would, so a glitch of less than one cell delay is not
+seen. Setup, hold and pulse-width checks of the cells were not simulated. The SRAM's own arcs and the logic outside
+the clock network were not simulated.
