@@ -290,3 +290,37 @@ The simulator drops a pulse that is shorter than the delay of the path it
 enters, as a cell would, so a glitch of less than one cell delay is not
 seen. Setup, hold and pulse-width checks of the cells were not simulated. The SRAM's own arcs and the logic outside
 the clock network were not simulated.
+
+7 Surviving mutants
+===================
+
+The sign-off mutant run leaves two control mutants of the merger alive (run
+7). ``make mutant-proofs`` compares each with the design in a sequential
+equivalence check of ``msd_merger``: a mutated copy is made at run time by
+``sed``, both copies share every input, reset is held low in the first
+cycle, and SymbiYosys (smtbmc with Yices) first searches 12 cycles from
+reset for a difference at the outputs and then proves equality by
+k-induction, with every register pair of the two copies asserted equal in
+the same run. An undecided proof fails. The results at commit ``e13c343``
+are given below.
+
+=======  ==============================================  ======================================  =======  =========
+Mutant   Change                                          Result                                  Depth    Time
+=======  ==============================================  ======================================  =======  =========
+108      the forward list's full flag ANDs only          equal at every merger output in every   k = 2    434 s
+         entries 0 to 4 (stuck at 1 after entry 4)       cycle; proved with the invariant that
+                                                         the list fills from entry 0
+111      pad_walk is loaded in every idle cycle,         equal at every strobed output; five     k = 2    257 s
+         not only at walk start                          data outputs compared only while their
+                                                         strobes are high
+=======  ==============================================  ======================================  =======  =========
+
+Mutant 108 is therefore proved equal to the design. Mutant 111 does differ at
+the merger's own ports: table_wdata changes while table_write is low. That
+it cannot reach the block's ports rests on reading the consumers (the region
+table and the SRAM take address and data only with their write strobe, the
+sort window takes the insert word and key only with insert_valid), not on a
+proof, so it stays listed as open. Both proofs assume that the five merger
+registers without reset start equal in both copies. ``make
+mutant-proofs-case`` runs a mutant that never loads pad_walk, which the
+search must report as a difference (it does, at step 8 after reset).

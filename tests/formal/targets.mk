@@ -1,0 +1,27 @@
+# ----------------------------------------------------------------------------
+# targets.mk  Equivalence proofs of surviving merger mutants
+# ----------------------------------------------------------------------------
+
+MUTANT_PROOFS := mutant-proof-forward-full mutant-proof-pad-walk
+
+.PHONY: mutant-proofs mutant-proofs-case $(MUTANT_PROOFS)
+
+# ============================================================================
+# Proofs
+# ============================================================================
+
+# sby is held to one process, so make -j2 keeps to two threads
+mutant-proofs: $(MUTANT_PROOFS)
+
+mutant-proof-forward-full:
+	tests/formal/run forward_full
+
+mutant-proof-pad-walk:
+	tests/formal/run pad_walk
+
+# ============================================================================
+# Unequal mutant that the proof must reject
+# ============================================================================
+
+mutant-proofs-case:
+	tests/formal/run_case pad_walk_never_loaded pad_walk
