@@ -180,7 +180,7 @@ records not taken. Records unread when a reset begins, and those taken in
 the first four clk_rd edges after a read-side reset, may be lost. The read
 side must show empty during its own reset and within four clk_core edges
 of a write-side reset, and at least 40 records must pass after each reset.
-At commit ``e13c343`` all 2,560 cases passed (181,175 records checked, 8,640
+On the frozen RTL (commit ``78c45d5``) all 2,560 cases passed (181,175 records checked, 8,640
 handshake bits crossed a cycle late). Two broken copies made at run time
 must fail: a read side that ignores the write side's hold (1,280 cases fail,
 with stale and repeated records and wedges), and a write pointer crossing
@@ -301,8 +301,8 @@ equivalence check of ``msd_merger``: a mutated copy is made at run time by
 cycle, and SymbiYosys (smtbmc with Yices) first searches 12 cycles from
 reset for a difference at the outputs and then proves equality by
 k-induction, with every register pair of the two copies asserted equal in
-the same run. An undecided proof fails. The results at commit ``e13c343``
-are given below.
+the same run. An undecided proof fails. The results on the frozen RTL
+(commit ``78c45d5``) are given below.
 
 =======  ==============================================  ======================================  =======  =========
 Mutant   Change                                          Result                                  Depth    Time

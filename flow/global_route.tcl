@@ -38,6 +38,31 @@ proc route_globally {label} {
   puts "Global route after $label: no overflow"
 }
 
+# Slew over the limit with scan_en and test_mode free, and the diode count
+proc slew_summary {label} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  tee -variable report -quiet {report_check_types -max_slew -violators -format end}
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set count 0
+  set worst 0.0
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+      incr count
+      set worst [expr {max($worst, $slew)}]
+    } elseif {[regexp {VIOLATED} $line]} {
+      fail "unread slew report line: $line"
+    }
+  }
+  set diodes 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+      incr diodes
+    }
+  }
+  puts [format "Slew %s: %d pins over the limit, worst %.3f ns, %d antenna diodes" $label $count $worst $diodes]
+  return $count
+}
+
 # ============================================================================
 # SRAM inputs
 # ============================================================================
@@ -138,39 +163,19 @@ slew_summary "after repair"
 
 # The SRAM copy carries gate areas on its inputs, so nets into the macros
 # are judged too. The margin covers the later detailed route's detours.
-proc slew_summary {label} {
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  tee -variable report -quiet {report_check_types -max_slew -violators -format end}
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
-  set count 0
-  set worst 0.0
-  foreach line [split $report "\n"] {
-    if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
-      incr count
-      set worst [expr {max($worst, $slew)}]
-    } elseif {[regexp {VIOLATED} $line]} {
-      fail "unread slew report line: $line"
-    }
-  }
-  set diodes 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
-      incr diodes
-    }
-  }
-  puts [format "Slew %s: %d pins over the limit, worst %.3f ns, %d antenna diodes" $label $count $worst $diodes]
-  return $count
-}
-
 repair_antennas -iterations 5 -ratio_margin 30
 estimate_parasitics -global_routing
 slew_summary "after antenna repair"
 
 # Diodes load the nets they protect. Should they break the slew limit, the
 # nets are repaired, the design routed again and the antennas repaired
-# once more.
+# once more. repair_design on the global routes stops here with EST-0104
+# (inconsistent parasitics state, run 8) once repair_antennas has changed
+# them, so this repair estimates from placement; the route and estimate
+# that follow judge it.
 set round 0
 while {[slew_summary "before round $round"] > 0 && $round < 2} {
+  estimate_parasitics -placement
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin 20 -cap_margin 25
   set_case_analysis 0 [get_ports {scan_en test_mode}]
