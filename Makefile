@@ -106,8 +106,9 @@ own-checks: check-floorplan check-floorplan-case netsim netsim-cases clock-repor
 # ============================================================================
 
 # Every result from the committed files: the layout, the views, the sign-off
-# command (which renews runs/signoff.csv) and the project's own checks. Each part runs even when an earlier
-# one failed, and any failure fails the target.
+# command, which renews runs/signoff.csv, and the project's own checks. Each
+# part runs even when an earlier one failed, and any failure fails the
+# target.
 signoff: gds views
 	status=0; \
 	signoff run signoff/aizawl_msd.toml -j 8 --record || status=1; \
