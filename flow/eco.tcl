@@ -228,12 +228,58 @@ set route_args [list \
   -output_maze $pnr_dir/eco_maze.log \
   -verbose     1]
 
-detailed_route {*}$route_args
+# The router can stop with DRT-1231 on a pin of a net that this stage did
+# not touch, once a new or moved neighbour has taken its access point (run 8:
+# RESET_B of a merger flop). That net's wires are destroyed and the route
+# is run again, up to five times; the pins come from this stage's log.
+proc route_changes {} {
+  set log_file $::pnr_dir/5_3_eco.log
+  array set handled {}
+  for {set attempt 0} {$attempt <= 5} {incr attempt} {
+    if {![catch {detailed_route {*}$::route_args} message]} {
+      return
+    }
+    if {![string match *DRT-1231* $message] || ![file exists $log_file]} {
+      fail "detailed route stopped: $message"
+    }
+    set channel [open $log_file]
+    set text [read $channel]
+    close $channel
+    set fresh 0
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      if {[info exists handled($pin)]} {
+        continue
+      }
+      set handled($pin) 1
+      set slash [string last / $pin]
+      set name  [string range $pin 0 [expr {$slash - 1}]]
+      set inst  [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst [string map {\\ {}} $name]]
+      }
+      if {$inst eq "NULL"} {
+        fail "DRT-1231 names a pin of no cell: $pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "No access point at $pin: net [$net getName] is routed again"
+      incr fresh
+    }
+    if {$fresh == 0} {
+      fail "detailed route stopped with DRT-1231 on no new pin"
+    }
+  }
+  fail "detailed route still stopped after five attempts"
+}
+
+route_changes
 
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas -ratio_margin 10
-  detailed_route {*}$route_args
+  route_changes
   incr rounds
 }
 check_antennas -report_file $pnr_dir/eco_antennas.rpt
