@@ -231,22 +231,20 @@ set route_args [list \
 # The router can stop with DRT-1231 on a pin of a net that this stage did
 # not touch, once a new or moved neighbour has taken its access point (run 8:
 # RESET_B of a merger flop). That net's wires are destroyed and the route
-# is run again, up to five times; the pins come from this stage's log.
+# is run again, up to five times. The pins are read from the router's own
+# output, since the stage log is not yet written when the error returns.
 proc route_changes {} {
-  set log_file $::pnr_dir/5_3_eco.log
   array set handled {}
   for {set attempt 0} {$attempt <= 5} {incr attempt} {
-    if {![catch {detailed_route {*}$::route_args} message]} {
+    set route_log ""
+    if {![catch {tee -variable route_log [list detailed_route {*}$::route_args]} message]} {
       return
     }
-    if {![string match *DRT-1231* $message] || ![file exists $log_file]} {
+    if {![string match *DRT-1231* $message]} {
       fail "detailed route stopped: $message"
     }
-    set channel [open $log_file]
-    set text [read $channel]
-    close $channel
     set fresh 0
-    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
       if {[info exists handled($pin)]} {
         continue
       }
