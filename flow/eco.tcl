@@ -132,6 +132,10 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
 }
+# New and resized cells keep one free site from their neighbours. Abutted,
+# a buffer took the only access point of a routed flop's RESET_B pin, and
+# the router stopped with DRT-1231 (run 8).
+set_placement_padding -global -left 1 -right 1
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
 check_placement -verbose
@@ -228,48 +232,18 @@ set route_args [list \
   -output_maze $pnr_dir/eco_maze.log \
   -verbose     1]
 
-# The router can stop with DRT-1231 on a pin of a net that this stage did
-# not touch, once a new or moved neighbour has taken its access point (run 8:
-# RESET_B of a merger flop). That net's wires are destroyed and the route
-# is run again, up to five times. The pins are read from the router's own
-# output, since the stage log is not yet written when the error returns.
+# A pin without an access point stops the router with DRT-1231, and a
+# second route in the same session then made no progress (run 8), so the
+# stage stops and names the pins.
 proc route_changes {} {
-  array set handled {}
-  for {set attempt 0} {$attempt <= 5} {incr attempt} {
-    set route_log ""
-    if {![catch {tee -variable route_log [list detailed_route {*}$::route_args]} message]} {
-      return
-    }
-    if {![string match *DRT-1231* $message]} {
-      fail "detailed route stopped: $message"
-    }
-    set fresh 0
-    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
-      if {[info exists handled($pin)]} {
-        continue
-      }
-      set handled($pin) 1
-      set slash [string last / $pin]
-      set name  [string range $pin 0 [expr {$slash - 1}]]
-      set inst  [[ord::get_db_block] findInst $name]
-      if {$inst eq "NULL"} {
-        set inst [[ord::get_db_block] findInst [string map {\\ {}} $name]]
-      }
-      if {$inst eq "NULL"} {
-        fail "DRT-1231 names a pin of no cell: $pin"
-      }
-      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "No access point at $pin: net [$net getName] is routed again"
-      incr fresh
-    }
-    if {$fresh == 0} {
-      fail "detailed route stopped with DRT-1231 on no new pin"
-    }
+  set route_log ""
+  if {![catch {tee -variable route_log [list detailed_route {*}$::route_args]} message]} {
+    return
   }
-  fail "detailed route still stopped after five attempts"
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
+    puts "No access point at $pin"
+  }
+  fail "detailed route stopped: $message"
 }
 
 route_changes
