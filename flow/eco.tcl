@@ -135,9 +135,18 @@ foreach inst $locked {
 # New and resized cells keep one free site from their neighbours. Abutted,
 # a buffer took the only access point of a routed flop's RESET_B pin, and
 # the router stopped with DRT-1231 (run 8).
-set_placement_padding -global -left 1 -right 1
+# The padding is set on the database cells, since names with brackets do
+# not pass get_cells.
+set moving 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+    dpl::set_padding_inst $inst 1 1
+    incr moving
+  }
+}
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
+puts "Legalized $moving new and resized cells"
 check_placement -verbose
 foreach inst $locked {
   $inst setPlacementStatus PLACED
