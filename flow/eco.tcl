@@ -132,21 +132,8 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
 }
-# New and resized cells keep one free site from their neighbours. Abutted,
-# a buffer took the only access point of a routed flop's RESET_B pin, and
-# the router stopped with DRT-1231 (run 8).
-# The padding is set on the database cells, since names with brackets do
-# not pass get_cells.
-set moving 0
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
-    dpl::set_padding_inst $inst 1 1
-    incr moving
-  }
-}
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
-puts "Legalized $moving new and resized cells"
 check_placement -verbose
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -241,17 +228,45 @@ set route_args [list \
   -output_maze $pnr_dir/eco_maze.log \
   -verbose     1]
 
-# A pin without an access point stops the router with DRT-1231, and a
-# second route in the same session then made no progress (run 8), so the
-# stage stops and names the pins.
+# The router can stop with DRT-1231 on a pin of a net that this stage did
+# not touch (run 8: RESET_B of a merger flop, on a reset net whose pins and
+# cells were unchanged), and a second route in the same session made no
+# progress. So the stage lists such pins in eco_no_access.txt and stops,
+# and the make rule runs it once more, when the wires of the listed pins'
+# nets are destroyed before the route.
+proc pin_net {pin} {
+  set slash [string last / $pin]
+  set inst  [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    fail "no cell for pin $pin"
+  }
+  return [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+}
+
+set no_access_file $pnr_dir/eco_no_access.txt
+if {[file exists $no_access_file]} {
+  set channel [open $no_access_file]
+  foreach pin [split [string trim [read $channel]] "\n"] {
+    set net [pin_net $pin]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "No access point at $pin last time: net [$net getName] is routed again"
+  }
+  close $channel
+}
+
 proc route_changes {} {
   set route_log ""
   if {![catch {tee -variable route_log [list detailed_route {*}$::route_args]} message]} {
     return
   }
+  set channel [open $::no_access_file a]
   foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
     puts "No access point at $pin"
+    puts $channel $pin
   }
+  close $channel
   fail "detailed route stopped: $message"
 }
 

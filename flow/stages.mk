@@ -164,9 +164,14 @@ $(PNR_DIR)/5_2_route.odb: $(STAGE_STAMPS)/5_2_route $(PNR_DIR)/5_1_grt.odb
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(PNR_DIR)/5_2_route.log flow/detail_route.tcl
 
 # The fixes that the routed database still needs, as a script on it
+# A route that stops on pins without access points lists them, and the
+# stage runs once more with their nets' wires destroyed first.
 $(PNR_DIR)/5_3_eco.odb: $(STAGE_STAMPS)/5_3_eco $(PNR_DIR)/5_2_route.odb
 	EXTRACT_STAGE=5_2_route $(OPENROAD) -log $(PNR_DIR)/5_2_route_extract.log flow/extract.tcl
-	THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(PNR_DIR)/5_3_eco.log flow/eco.tcl
+	rm -f $(PNR_DIR)/eco_no_access.txt
+	THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(PNR_DIR)/5_3_eco.log flow/eco.tcl || \
+	  { test -s $(PNR_DIR)/eco_no_access.txt && \
+	    THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(PNR_DIR)/5_3_eco_again.log flow/eco.tcl; }
 
 $(PNR_DIR)/6_final.odb: $(STAGE_STAMPS)/6_final $(PNR_DIR)/5_3_eco.odb
 	FINAL_FROM=5_3_eco $(OPENROAD) -log $(PNR_DIR)/6_final.log flow/final.tcl
