@@ -45,12 +45,13 @@ if {$shared > 0} {
 # (flow/extract.tcl), gives the slack and slew that this stage starts from.
 # Read before any global route of this session: read after it, the
 # extracted parasitics stopped the later estimates on global routes.
-set spef $pnr_dir/5_2_route.spef
-if {![file exists $spef]} {
-  fail "no extracted parasitics at $spef"
+foreach corner {ss ff} {
+  set spef $pnr_dir/5_2_route_$corner.spef
+  if {![file exists $spef]} {
+    fail "no extracted parasitics at $spef"
+  }
+  read_spef -corner $corner $spef
 }
-read_spef -corner ss $spef
-read_spef -corner ff $spef
 
 proc setup_wns {} {
   return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
@@ -113,14 +114,17 @@ foreach inst [$block getInsts] {
 # Repair
 # ============================================================================
 
-# Repair of slew, capacitance and setup on the global routes. The setup
+# Repair of slew, capacitance and setup on the global routes. With 10%
+# slew margin, two pins stayed over the limit in sign-off's extraction
+# (0.783 ns and 0.751 ns against 0.75 ns, run 8), so the margins are 25%.
+# The setup
 # margin is the gap by which the extracted worst slack lies below the
 # estimate on this database, plus 0.05 ns, so that a repair on estimates
 # reaches the extracted target.
 set setup_margin [expr {max(0.05, $estimated_wns - $extracted_wns + 0.05)}]
 puts [format "Setup margin %.3f ns" $setup_margin]
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 10 -cap_margin 15
+repair_design -slew_margin 25 -cap_margin 25
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 puts [format "After repair on global routes at ss: setup WNS %.3f ns, %d pins over the slew limit" \

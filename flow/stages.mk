@@ -167,7 +167,10 @@ $(PNR_DIR)/5_2_route.odb: $(STAGE_STAMPS)/5_2_route $(PNR_DIR)/5_1_grt.odb
 # A route that stops on pins without access points lists them, and the
 # stage runs once more with their nets' wires destroyed first.
 $(PNR_DIR)/5_3_eco.odb: $(STAGE_STAMPS)/5_3_eco $(PNR_DIR)/5_2_route.odb
-	EXTRACT_STAGE=5_2_route $(OPENROAD) -log $(PNR_DIR)/5_2_route_extract.log flow/extract.tcl
+	for corner in ss ff; do \
+	  EXTRACT_STAGE=5_2_route EXTRACT_CORNER=$$corner \
+	    $(OPENROAD) -log $(PNR_DIR)/5_2_route_extract_$$corner.log flow/extract.tcl || exit 1; \
+	done
 	rm -f $(PNR_DIR)/eco_no_access.txt
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(PNR_DIR)/5_3_eco.log flow/eco.tcl || \
 	  { test -s $(PNR_DIR)/eco_no_access.txt && \

@@ -11,6 +11,11 @@ require_files $rules $final_db
 
 read_db $final_db
 
+# The kit's resistance per cut, in ohms
+foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+
 file delete [corner_spef $corner]
 
 define_process_corner -ext_model_index 0 $corner
