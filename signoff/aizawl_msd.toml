@@ -60,6 +60,17 @@ stage  = "layout"
 reason = "scan flops replace plain flops and the chains are stitched by placement after synthesis"
 
 # ----------------------------------------------------------------------------
+# Outputs held constant
+# ----------------------------------------------------------------------------
+
+# Synthesis now carries constants across module boundaries, so it sees
+# that the merger never sets these bits of a region word.
+[[allow]]
+what   = "constant_output"
+names  = ["defect_data[40]", "defect_data[41]", "defect_data[42]", "defect_data[43]"]
+reason = "bits 43:40 of the region word are zero in the specification's format"
+
+# ----------------------------------------------------------------------------
 # Registers that synthesis renamed
 # ----------------------------------------------------------------------------
 
@@ -107,11 +118,12 @@ to     = ["defect_valid", "defect_data"]
 modes  = ["capture"]
 reason = "the tester strobes the defect stream one scan_clk period after the capture window, when the clk_core gate is closed again and the port registers hold"
 
-# Capture: chain ends of the fast domains
+# Capture: chain ends of the fast domains. Chains are stitched by placement,
+# so these are the last registers of the chains of the current layout.
 [[crossing]]
 scheme = "static"
-from   = ["u_fifo.entry", "u_fifo.rd_drops", "u_fifo.read_ready", "u_status_core.u_source_far_reset.u_sync.q",
-          "u_status_core.holding", "u_rtab.u_ram_hi.rdata", "u_tbuf.u_buf_a_hi.rdata"]
+from   = ["u_fifo.entry", "u_fifo.rd_drops", "u_fifo.u_write_pointer_sync.q", "u_merger.splits",
+          "u_merger.join_limits", "u_rtab.u_ram_hi.rdata", "u_tbuf.u_buf_a_hi.rdata"]
 to     = ["scan_out"]
 modes  = ["capture"]
 reason = "the tester strobes scan_out only after the capture window, when the domain's gate is closed again and the chain's last register holds"
@@ -119,8 +131,8 @@ reason = "the tester strobes scan_out only after the capture window, when the do
 # Function: chain ends
 [[crossing]]
 scheme = "other"
-from   = ["u_fifo.entry", "u_fifo.rd_drops", "u_fifo.read_ready", "u_status_core.u_source_far_reset.u_sync.q",
-          "u_status_core.holding", "u_rtab.u_ram_hi.rdata", "u_tbuf.u_buf_a_hi.rdata", "u_ring.ring_out_hop"]
+from   = ["u_fifo.entry", "u_fifo.rd_drops", "u_fifo.u_write_pointer_sync.q", "u_merger.splits",
+          "u_merger.join_limits", "u_rtab.u_ram_hi.rdata", "u_tbuf.u_buf_a_hi.rdata", "u_ring.ring_out_data"]
 to     = ["scan_out"]
 modes  = ["func"]
 reason = "scan_out is strobed only in shift and after capture, so its value in function is never observed"
