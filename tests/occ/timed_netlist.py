@@ -173,7 +173,8 @@ def filter_sdf(source, target, netlist, cells):
     text = Path(source).read_text()
     blocks = text.split(SDF_CELL)
     kept = [blocks[0]]
-    counts = {"cells": 0, "wires": 0, "SRAM cells left out": 0, "cells left out": 0, "wires left out": 0}
+    counts = {"cells": 0, "wires": 0, "SRAM cells left out": 0, "cells left out": 0, "wires left out": 0,
+              "empty edges filled": 0}
     found = set()
     for block in blocks[1:]:
         match = re.search(r"\(INSTANCE\s*([^)]*)\)", block)
@@ -202,6 +203,10 @@ def filter_sdf(source, target, netlist, cells):
                 raise NetlistError(f"{instance} has a bus pin in an IOPATH, which Icarus cannot parse")
             counts["cells"] += 1
             found.add(instance)
+            # A one-edge arc (RESET_B to Q) is written with an empty rise
+            # value, which Icarus cannot parse; that edge never occurs
+            block, empty = re.subn(r"(\(IOPATH \S+ \S+ )\(\) ", r"\1(0.0000:0.0000:0.0000) ", block)
+            counts["empty edges filled"] += empty
             kept.append(block)
         else:
             counts["cells left out"] += 1
