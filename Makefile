@@ -112,7 +112,7 @@ own-checks: check-floorplan check-floorplan-case netsim netsim-cases clock-repor
 signoff: gds views
 	status=0; \
 	signoff run signoff/aizawl_msd.toml -j 8 --record || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
 # Renews runs/signoff.csv from a full run

@@ -15,11 +15,11 @@ per disk surface, each between the read-channel interface and the DMA
 fabric. The top places each copy as a hard macro from the views that
 ``make views`` builds (section 9), and needs no other file of the block.
 
-Figures in these notes name the run that made them. They come from run 7
-and will be refreshed from the final run, so every figure carries its run in
-the table or sentence that gives it. The block is not signed off (see the
-README), and figures that rest on the SRAM's typical-only model are
-estimates (section 8).
+Figures in these notes name the run that made them. They come from run 8,
+the run of release 1.0, and every figure carries its run in the table or
+sentence that gives it. The sign-off command passes on run 8, and one
+own check is open (see the README). Figures that rest on the SRAM's
+typical-only model are estimates (section 8).
 
 2 Outline and pins
 ==================
@@ -27,7 +27,7 @@ estimates (section 8).
 2.1 Outline
 -----------
 
-The block is a rectangle of 2,774.26 x 2,140.64 um (``run 7``, abstract
+The block is a rectangle of 2,768.74 x 2,137.92 um (``run 8``, abstract
 LEF). Signals inside use met1 to met4 and the supply straps use met4 and
 met5. The abstract blocks every layer from li1 to met5 over the whole
 outline, so the top routes no wire over the block and reaches it only at
@@ -39,19 +39,19 @@ its pins and its met5 supply straps.
 Pins are grouped by interface, and each group sits on the edge that faces
 its partner. Pins on the west and east edges are on met3, and pins on the
 north edge are on met4. No pin is on the south edge. The groups are listed
-below, with their positions on the edge in ``run 7``.
+below, with their positions on the edge in ``run 8``.
 
 ==============  ======  =====  ====  ===============================================================
-Group           Edge    Layer  Pins  Position along the edge (``run 7``)
+Group           Edge    Layer  Pins  Position along the edge (``run 8``)   
 ==============  ======  =====  ====  ===============================================================
-Read channel    west    met3   62    clk_rd, rst_rd_n and rd_* between y = 1,030 and 1,112 um;
+Read channel    west    met3   62    clk_rd, rst_rd_n and rd_* between y = 1,028 and 1,110 um;
                                      clk_rd at y = 1,061.8 um, the middle of the west corridor
-Defect stream   east    met3   66    defect_* between y = 1,026 and 1,114 um
-Core clock      north   met4   2     clk_core at x = 1,386.9 um (the center), rst_core_n beside it
-Register ring   north   met4   96    clk_ring at x = 1,268.2 um; ring_in_* from x = 1,270 to 1,357 um;
-                                     ring_out_* from x = 1,417 to 1,502 um
+Defect stream   east    met3   66    defect_* between y = 1,024 and 1,113 um
+Core clock      north   met4   2     clk_core at x = 1,384.1 um (the center), rst_core_n beside it
+Register ring   north   met4   96    clk_ring at x = 1,264.5 um; ring_in_* from x = 1,266 to 1,353 um;
+                                     ring_out_* from x = 1,415 to 1,500 um
 Test            north   met4   21    scan_clk at x = 713.5 um, above the clk_rd controller;
-                                     scan_*, test_mode, occ_trigger_* from x = 738 to 773 um
+                                     scan_*, test_mode, occ_trigger_* up to x = 773 um
 ==============  ======  =====  ====  ===============================================================
 
 Each clock pin is placed where its tree starts, so the top should bring
@@ -67,7 +67,7 @@ mid-height of the west and east edges.
 
 The supply pins are the block's met5 straps, VDD and VSS, 1.6 um wide,
 running east to west over the whole core, 27.2 um apart for each net and
-alternating. The abstract of ``run 7`` has 77 VDD and 78 VSS straps. The
+alternating. The abstract of ``run 8`` has 78 VDD and 79 VSS shapes. The
 top connects its own met5 or upper grid to every strap. Inside the block
 the met5 straps drop to met4 straps and to the met1 rails, and every SRAM
 takes its supply from the met4 and met5 grid.
@@ -83,7 +83,7 @@ each meet.
 ==========================================  ==========  ========  =======================================
 Level                                       Share       At 1.8 V  Measured
 ==========================================  ==========  ========  =======================================
-Block, from its met5 pins to any cell       0.5%        9 mV      0.04% (0.655 mV), ``run 7``, estimate
+Block, from its met5 pins to any cell       0.5%        9 mV      0.036% (0.655 mV), ``run 8``, estimate
 Top, from its supply pads to the met5 pins  2.0%        36 mV     not run in the block's repository
 Total                                       2.5%        45 mV
 ==========================================  ==========  ========  =======================================
@@ -132,22 +132,25 @@ caps, from the insertion table that ``make clock-reports`` writes.
 =========  ===========  =========  ==========  ==========  ===========  ===========  ========
 Mode       Tree         Clock      Max (ns)    Skew (ns)   Cap (ns)     Skew limit   Run
 =========  ===========  =========  ==========  ==========  ===========  ===========  ========
-func       clk_rd       clk_rd     2.980       0.344       3.2          0.6          ``run 7``
-func       clk_core     clk_core   3.129       0.365       3.2          0.6          ``run 7``
-func       clk_ring     clk_ring   1.488       0.110       4.0          0.8          ``run 7``
-shift      clk_rd       scan_clk   2.990       0.344       3.2          0.8          ``run 7``
-shift      clk_core     scan_clk   2.927       0.365       3.2          0.8          ``run 7``
-shift      clk_ring     scan_clk   2.731       0.110       4.0          0.8          ``run 7``
-shift      all three    scan_clk   2.990       0.429       --           0.8          ``run 7``
-capture    clk_rd       clk_rd     2.980       0.344       3.2          0.6          ``run 7``
-capture    clk_core     clk_core   3.129       0.365       3.2          0.6          ``run 7``
-capture    clk_ring     scan_clk   2.731       0.110       4.0          0.8          ``run 7``
+func       clk_rd       clk_rd     2.866       0.207       3.2          0.6          ``run 8``
+func       clk_core     clk_core   3.201       0.497       3.2          0.6          ``run 8``
+func       clk_ring     clk_ring   1.516       0.117       4.0          0.8          ``run 8``
+shift      clk_rd       scan_clk   2.851       0.207       3.2          0.8          ``run 8``
+shift      clk_core     scan_clk   3.034       0.497       3.2          0.8          ``run 8``
+shift      clk_ring     scan_clk   2.817       0.117       4.0          0.8          ``run 8``
+shift      all three    scan_clk   3.034       0.497       --           0.8          ``run 8``
+capture    clk_rd       clk_rd     2.866       0.207       3.2          0.6          ``run 8``
+capture    clk_core     clk_core   3.201       0.497       3.2          0.6          ``run 8``
+capture    clk_ring     scan_clk   2.817       0.117       4.0          0.8          ``run 8``
 =========  ===========  =========  ==========  ==========  ===========  ===========  ========
 
 In capture the fast trees see the same gate and mux as in func, since the
 timer treats the gate as open, so their figures equal those of func. At ff
-every figure is below 1.2 ns. The controllers' own registers arrive at
-0.738 ns (clk_rd) and 0.354 ns (clk_core) at ss in ``run 7``.
+every figure is at most 1.223 ns. The controllers' own registers arrive at
+0.601 ns (clk_rd) and 0.367 ns (clk_core) at ss in ``run 8``. clk_core's
+3.201 ns misses the 3.2 ns cap by 1 ps when counted from the driving
+cell's input as here; counted from the pin it is 3.125 ns (section 4.3).
+The miss is listed as open.
 
 4.3 Latency for balancing
 -------------------------
@@ -162,22 +165,22 @@ late arrival at the registers of each tree.
 =========  =========  ===================  ===================  ===================  ========
 Mode       Pin        Tree                 ss mean / max (ns)   ff mean / max (ns)   Run
 =========  =========  ===================  ===================  ===================  ========
-func       clk_rd     clk_rd               2.470 / 2.598        0.931 / 0.986        ``run 7``
-func       clk_core   clk_core             2.875 / 3.063        1.094 / 1.166        ``run 7``
-func       clk_ring   clk_ring             1.405 / 1.434        0.561 / 0.575        ``run 7``
-shift      scan_clk   all three            2.646 / 2.871        1.036 / 1.109        ``run 7``
-capture    clk_rd     clk_rd               2.470 / 2.598        0.931 / 0.986        ``run 7``
-capture    clk_core   clk_core             2.875 / 3.063        1.094 / 1.166        ``run 7``
-capture    scan_clk   clk_ring             2.582 / 2.611        1.006 / 1.020        ``run 7``
+func       clk_rd     clk_rd               2.396 / 2.533        0.912 / 0.963        ``run 8``
+func       clk_core   clk_core             2.835 / 3.125        1.084 / 1.198        ``run 8``
+func       clk_ring   clk_ring             1.390 / 1.460        0.555 / 0.582        ``run 8``
+shift      scan_clk   all three            2.618 / 2.914        1.030 / 1.153        ``run 8``
+capture    clk_rd     clk_rd               2.396 / 2.533        0.912 / 0.963        ``run 8``
+capture    clk_core   clk_core             2.835 / 3.125        1.084 / 1.198        ``run 8``
+capture    scan_clk   clk_ring             2.627 / 2.698        1.022 / 1.050        ``run 8``
 =========  =========  ===================  ===================  ===================  ========
 
 Against a neighbor whose registers sit 3.0 ns behind the root of its tree
-at ss, the top must bring the edge to clk_rd about 0.53 ns, and to
-clk_core about 0.12 ns, later than to that root (``run 7``). A slow edge at
+at ss, the top must bring the edge to clk_rd about 0.60 ns, and to
+clk_core about 0.17 ns, later than to that root (``run 8``). A slow edge at
 the pin adds to these figures. With the constraints' clkbuf_8 on the pin the
-mean becomes 2.853 ns on clk_rd and 2.941 ns on clk_core (``run 7``), most
-of the difference on clk_rd, whose pin carries 0.114 pF at ss against
-0.012 pF on clk_core (Liberty model, ``run 7``). clk_ring and scan_clk
+mean becomes 2.729 ns on clk_rd and 2.911 ns on clk_core (``run 8``), most
+of the difference on clk_rd, whose pin drives the corridor wire to its
+port buffer. clk_ring and scan_clk
 cross no data path to a neighbor in the same window and need no balancing
 beyond their port budgets.
 
@@ -245,11 +248,11 @@ Chain i runs from scan_in[i] to scan_out[i]. The eight chains are listed
 below. The controllers' own registers are not scanned.
 
 ==========  ==========  ===================================
-Chains      Domain      Length (``run 7``)
+Chains      Domain      Length (``run 8``)
 ==========  ==========  ===================================
-0 and 1     clk_rd      839 and 839
-2 to 6      clk_core    1,042 to 1,047
-7           clk_ring    357
+0 and 1     clk_rd      748 and 748
+2 to 6      clk_core    1,032 to 1,033
+7           clk_ring    345
 ==========  ==========  ===================================
 
 7 Resets

@@ -294,23 +294,24 @@ the clock network were not simulated.
 7 Surviving mutants
 ===================
 
-The sign-off mutant run leaves two control mutants of the merger alive (run
-7). ``make mutant-proofs`` compares each with the design in a sequential
+The sign-off mutant run leaves two control mutants of the merger alive (runs
+7 and 8; run 8's sign-off counts both as proved equivalent). ``make mutant-proofs`` compares each with the design in a sequential
 equivalence check of ``msd_merger``: a mutated copy is made at run time by
 ``sed``, both copies share every input, reset is held low in the first
 cycle, and SymbiYosys (smtbmc with Yices) first searches 12 cycles from
 reset for a difference at the outputs and then proves equality by
 k-induction, with every register pair of the two copies asserted equal in
 the same run. An undecided proof fails. The results on the frozen RTL
-(commit ``78c45d5``) are given below.
+(commit ``78c45d5``), from the own checks of run 8, are given below; time is
+the search and the proof together.
 
 =======  ==============================================  ======================================  =======  =========
 Mutant   Change                                          Result                                  Depth    Time
 =======  ==============================================  ======================================  =======  =========
-108      the forward list's full flag ANDs only          equal at every merger output in every   k = 2    434 s
+108      the forward list's full flag ANDs only          equal at every merger output in every   k = 2    529 s
          entries 0 to 4 (stuck at 1 after entry 4)       cycle; proved with the invariant that
                                                          the list fills from entry 0
-111      pad_walk is loaded in every idle cycle,         equal at every strobed output; five     k = 2    257 s
+111      pad_walk is loaded in every idle cycle,         equal at every strobed output; five     k = 2    334 s
          not only at walk start                          data outputs compared only while their
                                                          strobes are high
 =======  ==============================================  ======================================  =======  =========
