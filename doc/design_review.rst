@@ -69,14 +69,17 @@ numbered S1 to S6.
      - high
      - One trigger per fast domain, one fast domain per capture window, and
        the clk_ring capture pulse in a window of its own (plan 2.3).
-     - clock controller simulation (untriggered domain gives no pulse)
+     - clock controller simulation (untriggered domain gives no pulse), on
+       RTL, the final netlist and the routed netlist with SDF (verification
+       4 and 6)
    * - R6
      - scan_clk crossed 1.76 mm to the clk_rd controller, so shift
        insertion exceeded function insertion by 0.5 to 1.4 ns.
      - high
      - The clk_rd controller sits at the inner end of the west corridor with
        scan_clk entering above it; root 1.2 ns and tree 2.0 ns in every mode.
-     - insertion-delay report, all modes and corners (after the clock tree)
+     - insertion-delay table of every tree in every mode at ss and ff
+       (make clock-reports; run 8)
    * - R7
      - After a track of 512 isolated events, the next track's events each
        needed a new entry before any was freed (1,024 entries).

@@ -214,7 +214,7 @@ error on any failure and writes its figures to ``build/occ_timed/waveforms.tsv``
 
 The RTL run simulates the two controllers of ``rtl/`` with the kit's
 functional cell models at zero delay. The netlist runs take the final
-netlist of run 7 (``build/pnr/6_final.v`` of ``build/pnr/6_final.odb``)
+netlist of run 8 (``build/pnr/6_final.v`` of ``build/pnr/6_final.odb``)
 with the kit's timing cell models (FUNCTIONAL not defined, Icarus Verilog 13
 with ``-gspecify -ginterconnect -T max``) and an SDF per corner. OpenSTA's
 ``write_sdf`` writes the SDF from the database, the corner's cell Liberty and
@@ -222,18 +222,17 @@ the extracted SPEF of the hand-off views, one session per corner
 (``scripts/views/sdf.tcl``). The SDF carries no OCV derate.
 
 Icarus reads an SDF of the whole block too slowly to use, so
-``tests/occ/timed_netlist.py`` keeps the clock network alone: the 7,577 cells
-in the fan-in of the two muxes, the trees and the 6,909 clock pins at their
-ends (1,678 on clk_rd, 5,231 on clk_core, eight of them SRAM clk0 pins). Its
-delays come from the whole block's SDF, so the cells left out still load
-every edge. Per corner, 7,567 cells and 15,134 wires were annotated with no
-error and no unmatched path. The eight SRAM cells take no arcs, since the
-SRAM model has no specify block, and their wire delays are annotated. Icarus
-applies no timing check, so the checks of 6,915 cells were read and not
-used.
+``tests/occ/timed_netlist.py`` keeps the clock network alone: the cells in
+the fan-in of the two muxes, the trees and the 6,666 clock pins at their ends
+in run 8 (1,496 on clk_rd, 5,170 on clk_core, eight of them SRAM clk0 pins).
+Its delays come from the whole block's SDF, so the cells left out still load
+every edge. Per corner, 7,248 cells and 14,588 wires were annotated in run 8.
+The eight SRAM cells take no arcs, since the SRAM model has no specify block,
+and their wire delays are annotated. Icarus applies no timing check, so the
+checks of 6,672 cells were read and not used.
 
 The pulse figures below were measured at each controller's output and over
-every clock pin of the domain, over four triggers per domain (run 7, 32 of 32
+every clock pin of the domain, over four triggers per domain (run 8, 32 of 32
 checks passed in each run).
 
 ========  =========================  ===============  ==============  ============  ==================  =========  =============  ========
@@ -242,16 +241,25 @@ Domain    Source                     Point            High (ns)       Spacing (n
                                                                                                         trigger
 ========  =========================  ===============  ==============  ============  ==================  =========  =============  ========
 clk_rd    RTL                        output           5.000           10.000        30.300 to 39.800    2          5.000          0
-clk_rd    netlist+SDF ss_100C_1v60   output           5.186           10.000        33.809 to 41.709    2          4.814          0
-clk_rd    netlist+SDF ss_100C_1v60   1,678 pins       5.129 to 5.153  10.000        34.912 to 43.140    2          4.847          0
-clk_rd    netlist+SDF ff_n40C_1v95   output           5.046           10.000        30.799 to 40.299    2          4.954          0
-clk_rd    netlist+SDF ff_n40C_1v95   1,678 pins       5.015 to 5.036  10.000        31.239 to 40.872    2          4.964          0
+clk_rd    netlist+SDF ss_100C_1v60   output           5.220           10.000        33.644 to 41.544    2          4.780          0
+clk_rd    netlist+SDF ss_100C_1v60   1,496 pins       5.186 to 5.201  10.000        34.932 to 43.029    2          4.799          0
+clk_rd    netlist+SDF ff_n40C_1v95   output           5.058           10.000        30.740 to 40.240    2          4.942          0
+clk_rd    netlist+SDF ff_n40C_1v95   1,496 pins       5.034 to 5.042  10.000        31.258 to 40.830    2          4.958          0
 clk_core  RTL                        output           6.000           12.000        38.300 to 44.200    2          6.000          0
-clk_core  netlist+SDF ss_100C_1v60   output           6.232           12.000        39.398 to 45.298    2          5.768          0
-clk_core  netlist+SDF ss_100C_1v60   5,231 pins       6.136 to 6.168  12.000        40.933 to 47.182    2          5.832          0
-clk_core  netlist+SDF ff_n40C_1v95   output           6.061           12.000        38.687 to 44.587    2          5.939          0
-clk_core  netlist+SDF ff_n40C_1v95   5,231 pins       6.014 to 6.036  12.000        39.286 to 45.331    2          5.964          0
+clk_core  netlist+SDF ss_100C_1v60   output           6.230           12.000        39.409 to 45.309    2          5.770          0
+clk_core  netlist+SDF ss_100C_1v60   5,170 pins       6.146 to 6.180  12.000        40.876 to 47.249    2          5.820          0
+clk_core  netlist+SDF ff_n40C_1v95   output           6.061           12.000        38.691 to 44.591    2          5.939          0
+clk_core  netlist+SDF ff_n40C_1v95   5,170 pins       6.017 to 6.040  12.000        39.278 to 45.363    2          5.960          0
 ========  =========================  ===============  ==============  ============  ==================  =========  =============  ========
+
+On run 8 the check itself fails at both corners: Icarus reports one SDF
+syntax error in each corner's file (``Too many errors: syntax error``, with
+no line), so the annotation is not complete, although 7,248 cells and
+14,588 wires were annotated and every waveform check passed. The cause was
+not found; it is listed as open. OpenSTA writes the reset-to-output arc of
+the reset flops in the clock network's fan-in with an empty rise value,
+which Icarus cannot read either; those 2,834 values, of an edge that never
+occurs, are written as zero and counted.
 
 Every run also counted no extra or missing edge in shift and no rising edge
 while capture and shift changed places. The trigger passes a two-stage
@@ -267,28 +275,28 @@ to the clock pins, is given below as a check of the annotation.
 ========  =============  ==================  ===================
 Domain    Corner         func (ns)           shift, scan_clk (ns)
 ========  =============  ==================  ===================
-clk_rd    ss_100C_1v60   2.512 to 2.840      2.519 to 2.847
-clk_rd    ff_n40C_1v95   0.939 to 1.072      0.967 to 1.100
-clk_core  ss_100C_1v60   2.633 to 2.982      2.441 to 2.790
-clk_core  ff_n40C_1v95   0.986 to 1.131      0.949 to 1.094
+clk_rd    ss_100C_1v60   2.532 to 2.729      2.518 to 2.715
+clk_rd    ff_n40C_1v95   0.958 to 1.030      0.975 to 1.047
+clk_core  ss_100C_1v60   2.576 to 3.049      2.417 to 2.890
+clk_core  ff_n40C_1v95   0.978 to 1.163      0.954 to 1.139
 ========  =============  ==================  ===================
 
-With the constraints' 5% late derate applied, the ss maxima (2.982 and
-2.840 ns) come within 2 ps of the clock reports of run 7 (3.129 ns on
-clk_core, 2.980 ns on clk_rd), so the tree's delays were taken in full.
+With the constraints' 5% late derate applied, the ss maxima (3.049 and
+2.729 ns) come within 1 ps of the clock reports of run 8 (3.201 ns on
+clk_core, 2.866 ns on clk_rd), so the tree's delays were taken in full.
 
 ``make occ-timed`` writes both SDF files and runs the RTL and both corners,
 and ``make occ-timed-case`` runs the bad input. In
 ``tests/cases/occ_timed_latch_bypassed`` the clk_core gate is replaced by an
-AND of the clock and its enable. At ss the bench then fails 5 checks. Each
-clk_core trigger gives three pulses at the output and at all 5,231 pins, and
-each entry into capture from func leaves a runt. The narrowest phase is
-0.990 ns at the output and 0.894 ns at a clock pin, while clk_rd still
-passes.
+AND of the clock and its enable. At ss the bench then fails 5 checks in
+run 8: each clk_core trigger gives three pulses at the output and at every
+clock pin, and each entry into capture from func leaves a runt, while
+clk_rd still passes.
 
 The simulator drops a pulse that is shorter than the delay of the path it
 enters, as a cell would, so a glitch of less than one cell delay is not
-seen. Setup, hold and pulse-width checks of the cells were not simulated. The SRAM's own arcs and the logic outside
+seen. Setup, hold and pulse-width checks of the cells were not simulated.
+The SRAM's own arcs and the logic outside
 the clock network were not simulated.
 
 7 Surviving mutants

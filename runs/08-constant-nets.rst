@@ -185,7 +185,13 @@ clock report below, so the checks after it ran by ``make -k`` on the same
 database. Results: check_floorplan 62 of 62, scan shift 8 of 8 chains
 (748, 748, 1,032, 1,032, 1,033, 1,032, 1,033, 345), four-state run 5 of 5,
 controller netlist run 30 of 30, FIFO one-side resets 2,560 of 2,560,
-OWN_REST; every bad case was rejected.
+mutant proofs (forward_full 65 s search and 464 s proof, pad_walk 17 s and
+317 s, both equal as in the verification document), and every bad case was
+rejected. The timed clock controller run passed 32 of 32 checks at RTL, ss
+and ff, but its annotation check fails: Icarus reports one SDF syntax error
+in each corner's file and names no line. OpenSTA also writes the RESET_B to
+Q arc of reset flops with an empty rise value, which Icarus cannot read; the
+run now writes those 2,834 values, of an edge that never occurs, as zero.
 
 The insertion table (``make clock-reports``) misses on one row:
 
@@ -202,11 +208,20 @@ on 0.32 pF, and the clk_core port buffer that the tree stage now places
 takes 0.29 ns. Run 7 read 3.129 ns and 0.365 ns of skew. The miss stands
 in signoff/pending; balancing that branch is the next change to the tree.
 
+The release run, ``signoff run --release`` once on the same database:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1912 s
+   SIGNOFF PASS aizawl_msd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
 6 Open
 ======
 
 - clk_core insertion delay, above (a miss by 1 ps on the project's own
   check).
+- The timed controller run's SDF annotation (one syntax error per corner,
+  cause not found).
 - The global route stage's repair after antenna repair does not converge
   (section 2); the ECO stage repairs those nets.
 - The DRT-1231 stop in the ECO stage costs one extra ECO session; the
