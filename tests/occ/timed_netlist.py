@@ -170,11 +170,15 @@ def sdf_instance(path):
 # SRAM's own arcs are dropped: the model has no specify block, and Icarus
 # stops reading the file at their bus pins. Their clock wires stay.
 def filter_sdf(source, target, netlist, cells):
-    text = Path(source).read_text()
+    # The file's closing parenthesis is held apart, since it would go with
+    # the last cell's block when that cell is left out (run 8)
+    text = Path(source).read_text().rstrip()
+    if not text.endswith(")"):
+        raise NetlistError(f"{source} does not end with the DELAYFILE's closing parenthesis")
+    text = text[:-1]
     blocks = text.split(SDF_CELL)
     kept = [blocks[0]]
-    counts = {"cells": 0, "wires": 0, "SRAM cells left out": 0, "cells left out": 0, "wires left out": 0,
-              "empty edges filled": 0}
+    counts = {"cells": 0, "wires": 0, "SRAM cells left out": 0, "cells left out": 0, "wires left out": 0}
     found = set()
     for block in blocks[1:]:
         match = re.search(r"\(INSTANCE\s*([^)]*)\)", block)
@@ -203,10 +207,6 @@ def filter_sdf(source, target, netlist, cells):
                 raise NetlistError(f"{instance} has a bus pin in an IOPATH, which Icarus cannot parse")
             counts["cells"] += 1
             found.add(instance)
-            # A one-edge arc (RESET_B to Q) is written with an empty rise
-            # value, which Icarus cannot parse; that edge never occurs
-            block, empty = re.subn(r"(\(IOPATH \S+ \S+ )\(\) ", r"\1(0.0000:0.0000:0.0000) ", block)
-            counts["empty edges filled"] += empty
             kept.append(block)
         else:
             counts["cells left out"] += 1
@@ -214,7 +214,7 @@ def filter_sdf(source, target, netlist, cells):
     missing = sorted(name for name in cells - found if not TIE.search(netlist.cells[name][0]))
     if missing:
         raise NetlistError(f"the SDF has no delays for {len(missing)} cells of the clock network, e.g. {missing[0]}")
-    Path(target).write_text(SDF_CELL.join(kept).replace("\\.", "_"))
+    Path(target).write_text(SDF_CELL.join(kept).replace("\\.", "_").rstrip() + "\n)\n")
     return counts
 
 
