@@ -188,10 +188,13 @@ controller netlist run 30 of 30, FIFO one-side resets 2,560 of 2,560,
 mutant proofs (forward_full 65 s search and 464 s proof, pad_walk 17 s and
 317 s, both equal as in the verification document), and every bad case was
 rejected. The timed clock controller run passed 32 of 32 checks at RTL, ss
-and ff, but its annotation check fails: Icarus reports one SDF syntax error
-in each corner's file and names no line. OpenSTA also writes the RESET_B to
-Q arc of reset flops with an empty rise value, which Icarus cannot read; the
-run now writes those 2,834 values, of an edge that never occurs, as zero.
+and ff, but its annotation check failed at first: Icarus stopped on one SDF
+syntax error per corner and named no line. The last cell of run 8's SDF lies
+outside the clock network, and the script that keeps the network's cells
+dropped that cell's block together with the file's closing parenthesis. With
+the parenthesis held apart (commit ``c2c8ddc``), both corners annotate 7,248
+cells and 14,588 wires with no error, and the same 32 checks pass with the
+same figures; the bad case is still rejected.
 
 The insertion table (``make clock-reports``) misses on one row:
 
@@ -220,8 +223,6 @@ The release run, ``signoff run --release`` once on the same database:
 
 - clk_core insertion delay, above (a miss by 1 ps on the project's own
   check).
-- The timed controller run's SDF annotation (one syntax error per corner,
-  cause not found).
 - The global route stage's repair after antenna repair does not converge
   (section 2); the ECO stage repairs those nets.
 - The DRT-1231 stop in the ECO stage costs one extra ECO session; the

@@ -26,7 +26,8 @@ the sign-off command with `--record` (runs/signoff.csv) and the project's
 own checks. The checkout was first at commit `88c170a` and was brought
 forward to `f5825b5` while the ECO stage and the sign-off configuration
 were mended; the scripts of every stage before the ECO stage are the same
-in both, and every later stage ran from `f5825b5`.
+in both, and every later stage ran from `f5825b5`. The timed clock
+controller run was repeated at `c2c8ddc`, after a fix to its SDF filter.
 
 The sign-off command gives **SIGNOFF PASS** (28 checks passed; lock,
 frozen, rebuilt, levels, faults and record not applicable): setup and hold
@@ -37,10 +38,7 @@ of the project's own checks misses by 1 ps: clk_core's insertion delay at ss is
 3.201 ns against the 3.2 ns cap, counted from the input of the
 constraints' driving cell on the port (3.125 ns from the pin). The
 `signoff run --release`, run once on the same database, gives SIGNOFF
-PASS with 29 checks (runs/08-constant-nets.rst). A second own check fails
-without a wrong waveform: the timed clock controller run passes all 32
-checks at ss and ff, but Icarus reports one SDF syntax error in each
-corner's file, so the annotation is not complete.
+PASS with 29 checks (runs/08-constant-nets.rst).
 
 Timing figures rest on the SRAM's typical-only model with a 10% derate and
 are estimates wherever a path touches an SRAM; power and IR drop rest on
@@ -68,7 +66,7 @@ are estimates wherever a path touches an SRAM; power and IR drop rest on
 | Power on the workload | -- | 103.5 mW at tt | signoff power, run 8 |
 | Scan chains on the final netlist | 8, every bit through | 8 of 8 (748, 748, 1,032 to 1,033, 345) | make scan-sim, run 8 |
 | Four-state run, no unknown control output | 5 phases | 5 of 5 | make xsim, run 8 |
-| Clock controllers, zero-delay netlist / with SDF at ss and ff | 30 / 32 checks | 30 of 30 / 32 of 32 at ss and ff, **annotation incomplete** (one SDF syntax error per corner) | make occ-netlist, make occ-timed, run 8 |
+| Clock controllers, zero-delay netlist / with SDF at ss and ff | 30 / 32 checks | 30 of 30 / 32 of 32 at RTL, ss and ff, SDF wholly annotated | make occ-netlist, make occ-timed, run 8 |
 | Event FIFO one-side resets | no record lost, repeated or wedged | 2,560 of 2,560 cases | make fifo-reset, run 8 |
 | Floorplan and scan targets | 62 items | 62 of 62 | check_floorplan, run 8 |
 
@@ -83,7 +81,6 @@ Every row of signoff/pending is listed below with its reason.
 | mutant_survivors | Survivor 111 (pad_walk loaded in every idle cycle) is proved equal at every strobed merger output by `make mutant-proofs`, but table_wdata differs while table_write is low, and that no consumer reads it rests on reading the RTL. Survivor 108 is proved equal; the sign-off's mutant check counts both as equivalent. |
 | fifo_read_reset_drops | After a read-side reset, the two or three records taken before the write side sees it are flushed and counted in RD_RECORDS, not in RD_DROPS. |
 | clock_insertion_clk_core | clk_core's insertion delay at ss in func and capture is 3.201 ns against 3.2 ns, counted from the input of the constraints' clkbuf_8 on the port (3.125 ns from the pin); the latest sinks sit behind one branch inverter with a 0.64 ns stage. |
-| occ_timed_annotation | The timed clock controller run on run 8's netlist passes 32 of 32 checks at ss and ff, but Icarus reports one SDF syntax error in each corner's file, with no line; the cause was not found, so the check fails. |
 
 Weaknesses found and not mended, outside the pending rows:
 
