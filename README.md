@@ -34,9 +34,9 @@ frozen, rebuilt, levels, faults and record not applicable): setup and hold
 are met in func, shift and capture at ss, tt and ff on extracted
 parasitics with 5% OCV, and slew, capacitance, DRC, LVS, antennas, the
 grid and IR drop are clean. The block is signed off by that command. One
-of the project's own checks misses by 1 ps: clk_core's insertion delay at ss is
-3.201 ns against the 3.2 ns cap, counted from the input of the
-constraints' driving cell on the port (3.125 ns from the pin). The
+of the project's own checks misses by 1 ps: clk_core's insertion delay at
+ss is 3.201 ns against the 3.2 ns cap, counted from the input of the
+constraints' driving cell on the port (3.125 ns from the pin).
 `signoff run --release`, run once on the same database, gives SIGNOFF
 PASS with 29 checks (runs/08-constant-nets.rst).
 
