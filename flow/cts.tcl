@@ -223,9 +223,10 @@ foreach {clock root} $tree_roots {
 }
 
 # Root, branch and spine nets carry the trunk rule; leaf nets are short and
-# many
+# many. (Until run 9 the pattern left the branch nets out, and they were
+# routed at single width.)
 foreach net [[ord::get_db_block] getNets] {
-  if {[regexp {^clk_(rd|core|ring)_(root|spine)_[0-9]+_out$} [$net getName]]} {
+  if {[regexp {^clk_(rd|core|ring)_(root|branch|spine)_[0-9]+_out$} [$net getName]]} {
     $net setNonDefaultRule $rule
   }
 }
@@ -259,13 +260,182 @@ puts "clk_rd port buffer drives [llength $rd_loads] controller pins"
 
 # Sign-off wants a buffer between every port and its logic, and the clk_core
 # pin, which sits above its controller, met the controller's gate and six
-# registers directly (run 7). A clkbuf_4 at the centre of those loads adds
-# the least delay to the tree.
+# registers directly (run 7). Run 8 put a clkbuf_4 at the centre of those
+# loads; timed again on run 8's routed database and extracted parasitics at
+# ss, a clkbuf_16 there brings the mux output 58 ps earlier (1.106 against
+# 1.164 ns), since its sharper edge shortens the gate's own delay, and the
+# latest clk_core sink was then 1 ps over the 3.2 ns cap.
 set port_net   [[ord::get_db_block] findNet clk_core]
 set core_loads [port_loads $port_net]
-add_tree_buffer clk_core_port_buffer sky130_fd_sc_hd__clkbuf_4 $port_net [centre $core_loads] \
+add_tree_buffer clk_core_port_buffer $clock_buffer $port_net [centre $core_loads] \
   [lmap item $core_loads {lindex $item 2}]
 puts "clk_core port buffer drives [llength $core_loads] controller pins"
+
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+
+proc tree_sinks {clock} {
+  set sinks {}
+  foreach net [get_nets ${clock}_leaf_*] {
+    lappend sinks {*}[get_pins -of_objects $net -filter "direction == input"]
+  }
+  return $sinks
+}
+
+# ============================================================================
+# Late sinks
+# ============================================================================
+
+# The bisection balances counts, not wire: a spine whose leaves straggle
+# along a macro edge, or a branch far from its root, leaves its sinks later
+# than the rest (run 8: the latest clk_core sinks sat behind a spine whose
+# leaves spanned 850 um, on the west half, whose root net was the heavier).
+# For the latest sink, in turn: its leaf becomes a clkinv_16, its spine is
+# split in two (a second inverter of the same size beside half of the
+# loads, fed from the same net), its branch is split, or its leaf is split.
+# A change stands only if the tree's latest arrival falls by more than
+# 3 ps; otherwise it is undone and the next is tried. The pass ends when
+# none helps. It times on placement parasitics: trials of spine span
+# limits, more roots and roots moved toward their branches made the latest
+# sink later there, since each added load to the mux or the root net.
+proc tree_driver {pin} {
+  set net [get_nets -of_objects $pin]
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  return [get_cells -of_objects $driver]
+}
+
+proc latest_sink {clock} {
+  set latest {}
+  set arrival -1.0
+  foreach pin [tree_sinks $clock] {
+    set value [get_property $pin arrival_max_rise]
+    if {$value > $arrival} {
+      set arrival $value
+      set latest $pin
+    }
+  }
+  return [list $latest $arrival]
+}
+
+proc next_index {clock level} {
+  set index 0
+  while {[[ord::get_db_block] findInst ${clock}_${level}_$index] ne "NULL"} {
+    incr index
+  }
+  return $index
+}
+
+# Splits the loads of one tree inverter; returns what undo_split needs
+proc split_driver {inst level clock} {
+  set db_inst [sta::sta_to_db_inst $inst]
+  set output  [expr {[$db_inst findITerm X] ne "NULL" ? "X" : "Y"}]
+  set net     [[$db_inst findITerm $output] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [concat [iterm_xy $iterm] [list $iterm]]
+    }
+  }
+  if {[llength $loads] < 2} {
+    return {}
+  }
+  set groups [split_groups $loads [expr {([llength $loads] + 1) / 2}] 0]
+  set moved  [lmap item [lindex $groups 1] {lindex $item 2}]
+  set name   ${clock}_${level}_[next_index $clock $level]
+  set input  [[$db_inst findITerm A] getNet]
+  set buffer [add_tree_buffer $name [[$db_inst getMaster] getName] $input \
+    [centre [lindex $groups 1]] $moved]
+  if {$level ne "leaf"} {
+    [[ord::get_db_block] findNet ${name}_out] setNonDefaultRule $::rule
+  }
+  set old_location [$db_inst getLocation]
+  lassign [centre [lindex $groups 0]] x y
+  set master [$db_inst getMaster]
+  $db_inst setLocation [expr {[dbu $x] - [$master getWidth] / 2}] [expr {[dbu $y] - [$master getHeight] / 2}]
+  return [list $buffer $net $moved $db_inst $old_location]
+}
+
+proc undo_split {record} {
+  lassign $record buffer net moved db_inst old_location
+  set inner [[$buffer findITerm [expr {[$buffer findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $inner
+  $db_inst setLocation {*}$old_location
+}
+
+proc resize_driver {inst master_name} {
+  set db_inst [sta::sta_to_db_inst $inst]
+  set old [[$db_inst getMaster] getName]
+  if {$old eq $master_name} {
+    return {}
+  }
+  $db_inst swapMaster [[ord::get_db] findMaster $master_name]
+  return [list resize $db_inst $old]
+}
+
+proc undo_change {record} {
+  if {[lindex $record 0] eq "resize"} {
+    lassign $record kind db_inst old
+    $db_inst swapMaster [[ord::get_db] findMaster $old]
+  } else {
+    undo_split [lrange $record 1 end]
+  }
+}
+
+proc relieve_late_sinks {clock limit} {
+  estimate_parasitics -placement
+  lassign [latest_sink $clock] pin latest
+  set changes 0
+  while {$changes < $limit} {
+    set leaf   [tree_driver $pin]
+    set spine  [tree_driver [get_pins [get_full_name $leaf]/A]]
+    set branch [tree_driver [get_pins [get_full_name $spine]/A]]
+    set done 0
+    foreach {action inst level} [list resize $leaf leaf split $spine spine split $branch branch split $leaf leaf] {
+      set name [get_full_name $inst]
+      if {$action eq "resize"} {
+        set record [resize_driver $inst sky130_fd_sc_hd__clkinv_16]
+      } else {
+        set record [split_driver $inst $level $clock]
+        if {[llength $record]} {
+          set record [concat split $record]
+        }
+      }
+      if {![llength $record]} {
+        continue
+      }
+      estimate_parasitics -placement
+      lassign [latest_sink $clock] next_pin next
+      puts [format "%s: try %s %s: latest %.3f ns against %.3f ns" $clock $action $name $next $latest]
+      if {$next < $latest - 0.003} {
+        set pin $next_pin
+        set latest $next
+        incr changes
+        set done 1
+        break
+      }
+      undo_change $record
+      estimate_parasitics -placement
+    }
+    if {!$done} {
+      break
+    }
+  }
+  puts [format "%s: %d changes, latest sink %.3f ns" $clock $changes $latest]
+}
+
+# Arrivals need propagated clocks, so the constraints are read again with
+# the tree in place. clk_ring's tree is far inside its 4.0 ns cap.
+set ::clock_tree_built 1
+read_constraints
+foreach clock {clk_rd clk_core} {
+  relieve_late_sinks $clock 20
+}
 
 set_placement_padding -masters $tie_cell -left 1 -right 1
 detailed_placement
@@ -285,13 +455,6 @@ foreach {clock root} $tree_roots {
     [port_xy scan_clk] [list [db_iterm $root/A1]]
 }
 
-proc tree_sinks {clock} {
-  set sinks {}
-  foreach net [get_nets ${clock}_leaf_*] {
-    lappend sinks {*}[get_pins -of_objects $net -filter "direction == input"]
-  }
-  return $sinks
-}
 
 proc shift_arrival {clock root} {
   set sinks [tree_sinks $clock]
