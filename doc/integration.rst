@@ -15,10 +15,10 @@ per disk surface, each between the read-channel interface and the DMA
 fabric. The top places each copy as a hard macro from the views that
 ``make views`` builds (section 9), and needs no other file of the block.
 
-Figures in these notes name the run that made them. They come from run 8,
+Figures in these notes name the run that made them. They come from run 9,
 the run of release 1.0, and every figure carries its run in the table or
-sentence that gives it. The sign-off command passes on run 8, and one
-own check is open (see the README). Figures that rest on the SRAM's
+sentence that gives it. The sign-off command and the project's own checks
+pass on run 9 (see the README). Figures that rest on the SRAM's
 typical-only model are estimates (section 8).
 
 2 Outline and pins
@@ -27,7 +27,7 @@ typical-only model are estimates (section 8).
 2.1 Outline
 -----------
 
-The block is a rectangle of 2,768.74 x 2,137.92 um (``run 8``, abstract
+The block is a rectangle of 2,768.74 x 2,137.92 um (``run 9``, abstract
 LEF). Signals inside use met1 to met4 and the supply straps use met4 and
 met5. The abstract blocks every layer from li1 to met5 over the whole
 outline, so the top routes no wire over the block and reaches it only at
@@ -39,10 +39,10 @@ its pins and its met5 supply straps.
 Pins are grouped by interface, and each group sits on the edge that faces
 its partner. Pins on the west and east edges are on met3, and pins on the
 north edge are on met4. No pin is on the south edge. The groups are listed
-below, with their positions on the edge in ``run 8``.
+below, with their positions on the edge in ``run 9``.
 
 ==============  ======  =====  ====  ===============================================================
-Group           Edge    Layer  Pins  Position along the edge (``run 8``)   
+Group           Edge    Layer  Pins  Position along the edge (``run 9``)   
 ==============  ======  =====  ====  ===============================================================
 Read channel    west    met3   62    clk_rd, rst_rd_n and rd_* between y = 1,028 and 1,110 um;
                                      clk_rd at y = 1,061.8 um, the middle of the west corridor
@@ -67,7 +67,7 @@ mid-height of the west and east edges.
 
 The supply pins are the block's met5 straps, VDD and VSS, 1.6 um wide,
 running east to west over the whole core, 27.2 um apart for each net and
-alternating. The abstract of ``run 8`` has 78 VDD and 79 VSS shapes. The
+alternating. The abstract of ``run 9`` has 78 VDD and 79 VSS shapes. The
 top connects its own met5 or upper grid to every strap. Inside the block
 the met5 straps drop to met4 straps and to the met1 rails, and every SRAM
 takes its supply from the met4 and met5 grid.
@@ -83,7 +83,7 @@ each meet.
 ==========================================  ==========  ========  =======================================
 Level                                       Share       At 1.8 V  Measured
 ==========================================  ==========  ========  =======================================
-Block, from its met5 pins to any cell       0.5%        9 mV      0.036% (0.655 mV), ``run 8``, estimate
+Block, from its met5 pins to any cell       0.5%        9 mV      0.036% (0.655 mV), ``run 9``, estimate
 Top, from its supply pads to the met5 pins  2.0%        36 mV     not run in the block's repository
 Total                                       2.5%        45 mV
 ==========================================  ==========  ========  =======================================
@@ -132,25 +132,24 @@ caps, from the insertion table that ``make clock-reports`` writes.
 =========  ===========  =========  ==========  ==========  ===========  ===========  ========
 Mode       Tree         Clock      Max (ns)    Skew (ns)   Cap (ns)     Skew limit   Run
 =========  ===========  =========  ==========  ==========  ===========  ===========  ========
-func       clk_rd       clk_rd     2.866       0.207       3.2          0.6          ``run 8``
-func       clk_core     clk_core   3.201       0.497       3.2          0.6          ``run 8``
-func       clk_ring     clk_ring   1.516       0.117       4.0          0.8          ``run 8``
-shift      clk_rd       scan_clk   2.851       0.207       3.2          0.8          ``run 8``
-shift      clk_core     scan_clk   3.034       0.497       3.2          0.8          ``run 8``
-shift      clk_ring     scan_clk   2.817       0.117       4.0          0.8          ``run 8``
-shift      all three    scan_clk   3.034       0.497       --           0.8          ``run 8``
-capture    clk_rd       clk_rd     2.866       0.207       3.2          0.6          ``run 8``
-capture    clk_core     clk_core   3.201       0.497       3.2          0.6          ``run 8``
-capture    clk_ring     scan_clk   2.817       0.117       4.0          0.8          ``run 8``
+func       clk_rd       clk_rd     2.812       0.136       3.2          0.6          ``run 9``
+func       clk_core     clk_core   3.115       0.495       3.2          0.6          ``run 9``
+func       clk_ring     clk_ring   1.508       0.112       4.0          0.8          ``run 9``
+shift      clk_rd       scan_clk   2.981       0.136       3.2          0.8          ``run 9``
+shift      clk_core     scan_clk   3.020       0.495       3.2          0.8          ``run 9``
+shift      clk_ring     scan_clk   2.820       0.112       4.0          0.8          ``run 9``
+shift      all three    scan_clk   3.020       0.495       --           0.8          ``run 9``
+capture    clk_rd       clk_rd     2.812       0.136       3.2          0.6          ``run 9``
+capture    clk_core     clk_core   3.115       0.495       3.2          0.6          ``run 9``
+capture    clk_ring     scan_clk   2.820       0.112       4.0          0.8          ``run 9``
 =========  ===========  =========  ==========  ==========  ===========  ===========  ========
 
 In capture the fast trees see the same gate and mux as in func, since the
 timer treats the gate as open, so their figures equal those of func. At ff
-every figure is at most 1.223 ns. The controllers' own registers arrive at
-0.601 ns (clk_rd) and 0.367 ns (clk_core) at ss in ``run 8``. clk_core's
-3.201 ns misses the 3.2 ns cap by 1 ps when counted from the driving
-cell's input as here; counted from the pin it is 3.125 ns (section 4.3).
-The miss is listed as open.
+every figure is at most 1.196 ns. The controllers' own registers arrive at
+0.626 ns (clk_rd) and 0.309 ns (clk_core) at ss in ``run 9``. Every tree
+is within its cap, clk_core by 85 ps when counted from the driving cell's
+input as here, and by 180 ps counted from the pin (section 4.3).
 
 4.3 Latency for balancing
 -------------------------
@@ -165,20 +164,20 @@ late arrival at the registers of each tree.
 =========  =========  ===================  ===================  ===================  ========
 Mode       Pin        Tree                 ss mean / max (ns)   ff mean / max (ns)   Run
 =========  =========  ===================  ===================  ===================  ========
-func       clk_rd     clk_rd               2.396 / 2.533        0.912 / 0.963        ``run 8``
-func       clk_core   clk_core             2.835 / 3.125        1.084 / 1.198        ``run 8``
-func       clk_ring   clk_ring             1.390 / 1.460        0.555 / 0.582        ``run 8``
-shift      scan_clk   all three            2.618 / 2.914        1.030 / 1.153        ``run 8``
-capture    clk_rd     clk_rd               2.396 / 2.533        0.912 / 0.963        ``run 8``
-capture    clk_core   clk_core             2.835 / 3.125        1.084 / 1.198        ``run 8``
-capture    scan_clk   clk_ring             2.627 / 2.698        1.022 / 1.050        ``run 8``
+func       clk_rd     clk_rd               2.369 / 2.454        0.895 / 0.921        ``run 9``
+func       clk_core   clk_core             2.728 / 3.020        1.052 / 1.162        ``run 9``
+func       clk_ring   clk_ring             1.383 / 1.452        0.553 / 0.580        ``run 9``
+shift      scan_clk   all three            2.646 / 2.901        1.040 / 1.145        ``run 9``
+capture    clk_rd     clk_rd               2.369 / 2.454        0.895 / 0.921        ``run 9``
+capture    clk_core   clk_core             2.728 / 3.020        1.052 / 1.162        ``run 9``
+capture    scan_clk   clk_ring             2.632 / 2.701        1.023 / 1.050        ``run 9``
 =========  =========  ===================  ===================  ===================  ========
 
 Against a neighbor whose registers sit 3.0 ns behind the root of its tree
-at ss, the top must bring the edge to clk_rd about 0.60 ns, and to
-clk_core about 0.17 ns, later than to that root (``run 8``). A slow edge at
+at ss, the top must bring the edge to clk_rd about 0.63 ns, and to
+clk_core about 0.27 ns, later than to that root (``run 9``). A slow edge at
 the pin adds to these figures. With the constraints' clkbuf_8 on the pin the
-mean becomes 2.729 ns on clk_rd and 2.911 ns on clk_core (``run 8``), most
+mean becomes 2.728 ns on clk_rd and 2.823 ns on clk_core (``run 9``), most
 of the difference on clk_rd, whose pin drives the corridor wire to its
 port buffer. clk_ring and scan_clk
 cross no data path to a neighbor in the same window and need no balancing
@@ -248,7 +247,7 @@ Chain i runs from scan_in[i] to scan_out[i]. The eight chains are listed
 below. The controllers' own registers are not scanned.
 
 ==========  ==========  ===================================
-Chains      Domain      Length (``run 8``)
+Chains      Domain      Length (``run 9``)
 ==========  ==========  ===================================
 0 and 1     clk_rd      748 and 748
 2 to 6      clk_core    1,032 to 1,033

@@ -214,7 +214,7 @@ error on any failure and writes its figures to ``build/occ_timed/waveforms.tsv``
 
 The RTL run simulates the two controllers of ``rtl/`` with the kit's
 functional cell models at zero delay. The netlist runs take the final
-netlist of run 8 (``build/pnr/6_final.v`` of ``build/pnr/6_final.odb``)
+netlist of run 9 (``build/pnr/6_final.v`` of ``build/pnr/6_final.odb``)
 with the kit's timing cell models (FUNCTIONAL not defined, Icarus Verilog 13
 with ``-gspecify -ginterconnect -T max``) and an SDF per corner. OpenSTA's
 ``write_sdf`` writes the SDF from the database, the corner's cell Liberty and
@@ -224,15 +224,15 @@ the extracted SPEF of the hand-off views, one session per corner
 Icarus reads an SDF of the whole block too slowly to use, so
 ``tests/occ/timed_netlist.py`` keeps the clock network alone: the cells in
 the fan-in of the two muxes, the trees and the 6,666 clock pins at their ends
-in run 8 (1,496 on clk_rd, 5,170 on clk_core, eight of them SRAM clk0 pins).
+in run 9 (1,496 on clk_rd, 5,170 on clk_core, eight of them SRAM clk0 pins).
 Its delays come from the whole block's SDF, so the cells left out still load
-every edge. Per corner, 7,248 cells and 14,588 wires were annotated in run 8.
+every edge. Per corner, 7,252 cells and 14,596 wires were annotated in run 9.
 The eight SRAM cells take no arcs, since the SRAM model has no specify block,
 and their wire delays are annotated. Icarus applies no timing check, so the
 checks of 6,672 cells were read and not used.
 
 The pulse figures below were measured at each controller's output and over
-every clock pin of the domain, over four triggers per domain (run 8, 32 of 32
+every clock pin of the domain, over four triggers per domain (run 9, 32 of 32
 checks passed in each run).
 
 ========  =========================  ===============  ==============  ============  ==================  =========  =============  ========
@@ -241,18 +241,18 @@ Domain    Source                     Point            High (ns)       Spacing (n
                                                                                                         trigger
 ========  =========================  ===============  ==============  ============  ==================  =========  =============  ========
 clk_rd    RTL                        output           5.000           10.000        30.300 to 39.800    2          5.000          0
-clk_rd    netlist+SDF ss_100C_1v60   output           5.220           10.000        33.644 to 41.544    2          4.780          0
-clk_rd    netlist+SDF ss_100C_1v60   1,496 pins       5.186 to 5.201  10.000        34.932 to 43.029    2          4.799          0
-clk_rd    netlist+SDF ff_n40C_1v95   output           5.058           10.000        30.740 to 40.240    2          4.942          0
-clk_rd    netlist+SDF ff_n40C_1v95   1,496 pins       5.034 to 5.042  10.000        31.258 to 40.830    2          4.958          0
+clk_rd    netlist+SDF ss_100C_1v60   output           5.206           10.000        33.683 to 41.583    2          4.794          0
+clk_rd    netlist+SDF ss_100C_1v60   1,496 pins       5.147 to 5.163  10.000        34.949 to 42.979    2          4.837          0
+clk_rd    netlist+SDF ff_n40C_1v95   output           5.053           10.000        30.755 to 40.255    2          4.947          0
+clk_rd    netlist+SDF ff_n40C_1v95   1,496 pins       5.023 to 5.030  10.000        31.259 to 40.803    2          4.970          0
 clk_core  RTL                        output           6.000           12.000        38.300 to 44.200    2          6.000          0
-clk_core  netlist+SDF ss_100C_1v60   output           6.230           12.000        39.409 to 45.309    2          5.770          0
-clk_core  netlist+SDF ss_100C_1v60   5,170 pins       6.146 to 6.180  12.000        40.876 to 47.249    2          5.820          0
-clk_core  netlist+SDF ff_n40C_1v95   output           6.061           12.000        38.691 to 44.591    2          5.939          0
-clk_core  netlist+SDF ff_n40C_1v95   5,170 pins       6.017 to 6.040  12.000        39.278 to 45.363    2          5.960          0
+clk_core  netlist+SDF ss_100C_1v60   output           6.259           12.000        39.329 to 45.229    2          5.741          0
+clk_core  netlist+SDF ss_100C_1v60   5,170 pins       6.172 to 6.208  12.000        40.795 to 47.166    2          5.792          0
+clk_core  netlist+SDF ff_n40C_1v95   output           6.072           12.000        38.668 to 44.568    2          5.928          0
+clk_core  netlist+SDF ff_n40C_1v95   5,170 pins       6.028 to 6.052  12.000        39.254 to 45.339    2          5.948          0
 ========  =========================  ===============  ==============  ============  ==================  =========  =============  ========
 
-On run 8 the SDF of each corner annotated 7,248 cells and 14,588 wires with
+On run 9 the SDF of each corner annotated 7,252 cells and 14,596 wires with
 no error and no unmatched path.
 
 Every run also counted no extra or missing edge in shift and no rising edge
@@ -269,21 +269,21 @@ to the clock pins, is given below as a check of the annotation.
 ========  =============  ==================  ===================
 Domain    Corner         func (ns)           shift, scan_clk (ns)
 ========  =============  ==================  ===================
-clk_rd    ss_100C_1v60   2.532 to 2.729      2.518 to 2.715
-clk_rd    ff_n40C_1v95   0.958 to 1.030      0.975 to 1.047
-clk_core  ss_100C_1v60   2.576 to 3.049      2.417 to 2.890
-clk_core  ff_n40C_1v95   0.978 to 1.163      0.954 to 1.139
+clk_rd    ss_100C_1v60   2.549 to 2.679      2.710 to 2.840
+clk_rd    ff_n40C_1v95   0.959 to 1.003      1.040 to 1.084
+clk_core  ss_100C_1v60   2.495 to 2.966      2.406 to 2.877
+clk_core  ff_n40C_1v95   0.954 to 1.139      0.950 to 1.135
 ========  =============  ==================  ===================
 
-With the constraints' 5% late derate applied, the ss maxima (3.049 and
-2.729 ns) come within 1 ps of the clock reports of run 8 (3.201 ns on
-clk_core, 2.866 ns on clk_rd), so the tree's delays were taken in full.
+With the constraints' 5% late derate applied, the ss maxima (2.966 and
+2.679 ns) come within 1 ps of the clock reports of run 9 (3.115 ns on
+clk_core, 2.812 ns on clk_rd), so the tree's delays were taken in full.
 
 ``make occ-timed`` writes both SDF files and runs the RTL and both corners,
 and ``make occ-timed-case`` runs the bad input. In
 ``tests/cases/occ_timed_latch_bypassed`` the clk_core gate is replaced by an
 AND of the clock and its enable. At ss the bench then fails 5 checks in
-run 8: each clk_core trigger gives three pulses at the output and at every
+run 9: each clk_core trigger gives three pulses at the output and at every
 clock pin, and each entry into capture from func leaves a runt, while
 clk_rd still passes.
 
@@ -297,23 +297,23 @@ the clock network were not simulated.
 ===================
 
 The sign-off mutant run leaves two control mutants of the merger alive (runs
-7 and 8; run 8's sign-off counts both as proved equivalent). ``make mutant-proofs`` compares each with the design in a sequential
+7 to 9; the sign-off of runs 8 and 9 counts both as proved equivalent). ``make mutant-proofs`` compares each with the design in a sequential
 equivalence check of ``msd_merger``: a mutated copy is made at run time by
 ``sed``, both copies share every input, reset is held low in the first
 cycle, and SymbiYosys (smtbmc with Yices) first searches 12 cycles from
 reset for a difference at the outputs and then proves equality by
 k-induction, with every register pair of the two copies asserted equal in
 the same run. An undecided proof fails. The results on the frozen RTL
-(commit ``78c45d5``), from the own checks of run 8, are given below; time is
+(commit ``78c45d5``), from the own checks of run 9, are given below; time is
 the search and the proof together.
 
 =======  ==============================================  ======================================  =======  =========
 Mutant   Change                                          Result                                  Depth    Time
 =======  ==============================================  ======================================  =======  =========
-108      the forward list's full flag ANDs only          equal at every merger output in every   k = 2    529 s
+108      the forward list's full flag ANDs only          equal at every merger output in every   k = 2    490 s
          entries 0 to 4 (stuck at 1 after entry 4)       cycle; proved with the invariant that
                                                          the list fills from entry 0
-111      pad_walk is loaded in every idle cycle,         equal at every strobed output; five     k = 2    334 s
+111      pad_walk is loaded in every idle cycle,         equal at every strobed output; five     k = 2    330 s
          not only at walk start                          data outputs compared only while their
                                                          strobes are high
 =======  ==============================================  ======================================  =======  =========

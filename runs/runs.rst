@@ -9,7 +9,7 @@ Runs
 Each run that decided something has a record in this folder. The table
 gives the stage each reached and its figures; timing is at ss_100C_1v60 in
 func, with ideal clocks before a clock tree, and hold at ff_n40C_1v95 (runs 6
-to 8: the worst hold of any mode and corner, from sign-off's extraction). A dash
+to 9: the worst hold of any mode and corner, from sign-off's extraction). A dash
 means the stage was not reached.
 
 ===  ========================  ================  =========  ========  ==========  ========  =====  ==============
@@ -23,4 +23,5 @@ Run  Record                    Stage reached     WNS (ns)   TNS (ns)  Hold (ns) 
 6    06-first-route            ECO, GDS          -0.119     -0.12     -0.137      0         45     0.527 mm2
 7    07-whole-trunks           ECO, GDS          -0.391     -1.08     +0.053      0         0      0.537 mm2
 8    08-constant-nets          sign-off          +0.043     0.00      +0.038      0         0      0.518 mm2
+9    09-late-sinks             sign-off          +0.078     0.00      +0.034      0         0      0.518 mm2
 ===  ========================  ================  =========  ========  ==========  ========  =====  ==============

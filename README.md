@@ -10,65 +10,61 @@ clk_ring sets thresholds and padding and reads counters. It is one flat
 sky130hd block, `aizawl_msd`, with eight sky130_sram_2kbyte_1rw1r_32x512_8
 macros.
 
-![Final layout of run 8](runs/layout-small.png)
+![Final layout of run 9](runs/layout-small.png)
 
-The picture shows the GDS of run 8: the eight SRAMs in two columns at the
+The picture shows the GDS of run 9: the eight SRAMs in two columns at the
 west and east edges, the logic between them, met4 and met5 supplies over
 all. runs/final-placement.png colors the cells of the same database by
 unit, with a legend.
 
 ## Release 1.0
 
-This is release 1.0 of the block. Its figures come from run 8
-(runs/08-constant-nets.rst): `make signoff` in a clean checkout, which
-rebuilt every result from synthesis (RTL frozen at commit `78c45d5`), ran
-the sign-off command with `--record` (runs/signoff.csv) and the project's
-own checks. The checkout was first at commit `88c170a` and was brought
-forward to `f5825b5` while the ECO stage and the sign-off configuration
-were mended; the scripts of every stage before the ECO stage are the same
-in both, and every later stage ran from `f5825b5`. The timed clock
-controller run was repeated at `c2c8ddc`, after a fix to its SDF filter.
+This is release 1.0 of the block. Its figures come from run 9
+(runs/09-late-sinks.rst), made in a clean checkout of commit `71cbe5b`.
+Its synthesis, floorplan, grid and placement are those of run 8
+(runs/08-constant-nets.rst), which `make signoff` rebuilt from the frozen
+RTL (commit `78c45d5`) with the same scripts; their stamps matched, so run
+9 ran the clock tree stage and every later stage, the views, the sign-off
+command with `--record` (runs/signoff.csv) and the project's own checks.
 
 The sign-off command gives **SIGNOFF PASS** (28 checks passed; lock,
 frozen, rebuilt, levels, faults and record not applicable): setup and hold
 are met in func, shift and capture at ss, tt and ff on extracted
 parasitics with 5% OCV, and slew, capacitance, DRC, LVS, antennas, the
-grid and IR drop are clean. The block is signed off by that command. One
-of the project's own checks misses by 1 ps: clk_core's insertion delay at
-ss is 3.201 ns against the 3.2 ns cap, counted from the input of the
-constraints' driving cell on the port (3.125 ns from the pin).
-`signoff run --release`, run once on the same database, gives SIGNOFF
-PASS with 29 checks (runs/08-constant-nets.rst).
+grid and IR drop are clean. The block is signed off by that command. The
+project's own checks pass, the insertion table among them (clk_core 3.115
+ns at ss against the 3.2 ns cap). `signoff run --release`, run once on the
+same database, gives SIGNOFF PASS with 29 checks (runs/09-late-sinks.rst).
 
 Timing figures rest on the SRAM's typical-only model with a 10% derate and
 are estimates wherever a path touches an SRAM; power and IR drop rest on
 5 mW per SRAM and are estimates too.
 
-| Target | Limit | Measured, run 8 | Source |
+| Target | Limit | Measured, run 9 | Source |
 |---|---|---|---|
-| Sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks | signoff run --record, run 8 |
-| Bench, twelve runs | all pass | 12 of 12 (18 of 18 items) | signoff bench, run 8 |
-| Line / branch coverage | 90% / 90% | 100% / 99.3% (one exclusion) | signoff coverage, run 8 |
-| Mutants caught, all / control | 85% / 70% | 30 of 30 / 18 of 20, the other 2 proved equivalent | signoff mutants, run 8 |
+| Sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks | signoff run --record, run 9 |
+| Bench, twelve runs | all pass | 12 of 12 (18 of 18 items) | signoff bench, run 9 |
+| Line / branch coverage | 90% / 90% | 100% / 99.3% (one exclusion) | signoff coverage, run 9 |
+| Mutants caught, all / control | 85% / 70% | 30 of 30 / 18 of 20, the other 2 proved equivalent | signoff mutants, run 9 |
 | Track pair cycles (512 + 512 events) | at most 2,100 | 2,076 | workload run, FIGURE line |
-| Synthesized cells | at most 111,000 | 51,517, none without a load | signoff size, run 8 |
-| Die area | at most 5,950,000 um2 | 5,919,345 um2 (2,768.74 x 2,137.92 um) | signoff goals, run 8 |
-| Utilization as the plan defines it | 46% | 45.95% | utilization report, run 8 |
-| Setup WNS, every mode and corner | at least 0 | +0.043 ns (func and capture at ss) | signoff slack, run 8 |
-| Hold WNS, every mode and corner | at least 0 | +0.038 ns (capture at ff) | signoff slack, run 8 |
-| Slew, capacitance, fan-out | SDC and Liberty limits | met; SRAM address and mask pins held to 0.75 ns | signoff electrical, run 8 |
-| Insertion delay at ss, clk_rd / clk_core, func and capture | at most 3.2 ns | 2.866 / **3.201 ns, missed** (3.125 from the pin) | make clock-reports, run 8 |
-| Insertion delay at ss, scan_clk in shift / clk_ring in capture | at most 3.2 / 4.0 ns | 3.034 / 2.817 ns | make clock-reports, run 8 |
-| Skew at ss, clk_rd / clk_core / scan_clk in shift / clk_ring | at most 0.6 / 0.6 / 0.8 / 0.8 ns | 0.207 / 0.497 / 0.497 / 0.117 ns | make clock-reports, run 8 |
-| Global route overflow | none | none | global route stage, run 8 |
-| Routing, antenna, DRC, LVS | clean | clean (DRC density not checked; SRAMs are black boxes) | signoff routing, antenna, drc, lvs, run 8 |
-| Static IR drop | at most 2.5% | 0.036% (0.655 mV) | signoff ir, run 8 |
-| Power on the workload | -- | 103.5 mW at tt | signoff power, run 8 |
-| Scan chains on the final netlist | 8, every bit through | 8 of 8 (748, 748, 1,032 to 1,033, 345) | make scan-sim, run 8 |
-| Four-state run, no unknown control output | 5 phases | 5 of 5 | make xsim, run 8 |
-| Clock controllers, zero-delay netlist / with SDF at ss and ff | 30 / 32 checks | 30 of 30 / 32 of 32 at RTL, ss and ff, SDF wholly annotated | make occ-netlist, make occ-timed, run 8 |
-| Event FIFO one-side resets | no record lost, repeated or wedged | 2,560 of 2,560 cases | make fifo-reset, run 8 |
-| Floorplan and scan targets | 62 items | 62 of 62 | check_floorplan, run 8 |
+| Synthesized cells | at most 111,000 | 51,517, none without a load | signoff size, run 9 |
+| Die area | at most 5,950,000 um2 | 5,919,345 um2 (2,768.74 x 2,137.92 um) | signoff goals, run 9 |
+| Utilization as the plan defines it | 46% | 45.95% | utilization report, run 9 |
+| Setup WNS, every mode and corner | at least 0 | +0.078 ns (func and capture at ss) | signoff slack, run 9 |
+| Hold WNS, every mode and corner | at least 0 | +0.034 ns (shift at ff) | signoff slack, run 9 |
+| Slew, capacitance, fan-out | SDC and Liberty limits | met; SRAM address and mask pins held to 0.75 ns | signoff electrical, run 9 |
+| Insertion delay at ss, clk_rd / clk_core, func and capture | at most 3.2 ns | 2.812 / 3.115 ns (3.020 from the clk_core pin) | make clock-reports, run 9 |
+| Insertion delay at ss, scan_clk in shift / clk_ring in capture | at most 3.2 / 4.0 ns | 3.020 / 2.820 ns | make clock-reports, run 9 |
+| Skew at ss, clk_rd / clk_core / scan_clk in shift / clk_ring | at most 0.6 / 0.6 / 0.8 / 0.8 ns | 0.136 / 0.495 / 0.495 / 0.112 ns | make clock-reports, run 9 |
+| Global route overflow | none | none | global route stage, run 9 |
+| Routing, antenna, DRC, LVS | clean | clean (DRC density not checked; SRAMs are black boxes) | signoff routing, antenna, drc, lvs, run 9 |
+| Static IR drop | at most 2.5% | 0.036% (0.655 mV) | signoff ir, run 9 |
+| Power on the workload | -- | 103.6 mW at tt | signoff power, run 9 |
+| Scan chains on the final netlist | 8, every bit through | 8 of 8 (748, 748, 1,032 to 1,033, 345) | make scan-sim, run 9 |
+| Four-state run, no unknown control output | 5 phases | 5 of 5 | make xsim, run 9 |
+| Clock controllers, zero-delay netlist / with SDF at ss and ff | 30 / 32 checks | 30 of 30 / 32 of 32 at RTL, ss and ff, SDF wholly annotated | make occ-netlist, make occ-timed, run 9 |
+| Event FIFO one-side resets | no record lost, repeated or wedged | 2,560 of 2,560 cases | make fifo-reset, run 9 |
+| Floorplan and scan targets | 62 items | 62 of 62 | check_floorplan, run 9 |
 
 ## Open items
 
@@ -80,27 +76,36 @@ Every row of signoff/pending is listed below with its reason.
 | merge_limit | More than eight merges in one walk are refused and counted in JOIN_LIMITS. |
 | mutant_survivors | Survivor 111 (pad_walk loaded in every idle cycle) is proved equal at every strobed merger output by `make mutant-proofs`, but table_wdata differs while table_write is low, and that no consumer reads it rests on reading the RTL. Survivor 108 is proved equal; the sign-off's mutant check counts both as equivalent. |
 | fifo_read_reset_drops | After a read-side reset, the two or three records taken before the write side sees it are flushed and counted in RD_RECORDS, not in RD_DROPS. |
-| clock_insertion_clk_core | clk_core's insertion delay at ss in func and capture is 3.201 ns against 3.2 ns, counted from the input of the constraints' clkbuf_8 on the port (3.125 ns from the pin); the latest sinks sit behind one branch inverter with a 0.64 ns stage. |
 
 Weaknesses found and not mended, outside the pending rows:
 
 - The global route stage's repair after antenna repair does not converge:
-  each full reroute gives other nets new antenna diodes (88 pins over the
-  slew limit, 1,741 diodes at the end of the stage). The ECO stage repairs
+  each full reroute gives other nets new antenna diodes (95 pins over the
+  slew limit, 1,746 diodes at the end of the stage in run 9). The ECO stage repairs
   them on incremental global routes; a repair inside an incremental route
   in the global route stage ran clean in a probe and is not yet in the flow.
 - The ECO stage's router stops once with DRT-1231 on a pin of a net that
-  the stage did not change (RESET_B of u_merger/p_entry[45]); the make rule
-  runs the stage again with that net routed afresh. The cause of the lost
-  access point was not found.
+  the stage did not change (RESET_B of u_merger/p_entry[45] in run 8, of
+  u_merger/cslot_end[36] in run 9); the make rule runs the stage again with
+  that net routed afresh. The cause of the lost access point was not found.
 - The estimate on global routes in a fresh session reads setup about
   0.3 ns worse than sign-off's extraction (-0.697 against -0.388 ns on the
-  routed database of run 8), so the ECO stage's setup repair overshoots.
+  routed database of run 8; -0.513 against -0.243 ns from the ECO stage's
+  own extraction in run 9), so the ECO stage's setup repair overshoots.
+- The clock pin slew at tt is 149.2 ps at u_merger/forward_source[31]
+  against sign-off's 150 ps (run 9; 138.5 ps in run 8). It passes with
+  0.8 ps to spare. Its leaf, clk_core_leaf_333, is a clkinv_8 driving 20
+  registers over 110 um; the clock tree stage's late-sink pass tried a
+  clkinv_16 and a split there and undid both, since each made the tree's
+  latest sink later on placement parasitics.
+- clk_core's skew at ss is 0.495 ns against its 0.6 ns limit (run 9):
+  the west half of its tree, behind the heavier root net, is about 0.2 ns
+  later than the east half at the spines.
 - The event FIFO's one-side reset runs use a model of the two-flop
   synchronizer, not metastability; overlapping resets, the test_mode reset
   bypass and the marker path are not exercised.
-- The timed clock controller simulation covers the clock network (7,577
-  cells), not the whole block, and applies no timing checks.
+- The timed clock controller simulation covers the clock network (7,262
+  cells in run 9), not the whole block, and applies no timing checks.
 - A held marker whose track was wholly dropped never shows its length at
   an output; chain-end registers without reset leave some scan_out bits
   unknown after reset until first shifted.
