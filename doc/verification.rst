@@ -316,14 +316,40 @@ Mutant   Change                                          Result                 
 111      pad_walk is loaded in every idle cycle,         equal at every strobed output; five     k = 2    330 s
          not only at walk start                          data outputs compared only while their
                                                          strobes are high
+111      the same, with each copy's region table and     equal at every other merger output and  k = 2    821 s
+         its SRAMs inside the check (pad_walk_table)     both watched table words in every cycle;
+                                                         the insert word and key compared only
+                                                         with insert_valid
 =======  ==============================================  ======================================  =======  =========
 
 Mutant 108 is therefore proved equal to the design. Mutant 111 does differ at
-the merger's own ports: table_wdata changes while table_write is low. That
-it cannot reach the block's ports rests on reading the consumers (the region
-table and the SRAM take address and data only with their write strobe, the
-sort window takes the insert word and key only with insert_valid), not on a
-proof, so it stays listed as open. Both proofs assume that the five merger
-registers without reset start equal in both copies. ``make
-mutant-proofs-case`` runs a mutant that never loads pad_walk, which the
-search must report as a difference (it does, at step 8 after reset).
+the merger's own ports, since table_wdata changes while table_write is low.
+
+The proof pad_walk_table places each copy's region table in the check, with
+its two sram_512x32 wrappers around a model of the SRAM macro's port 0
+written from the kit's behavioral model. Inputs are registered on the rising
+edge, a write stores the bytes of din0 that wmask0 selects when csb0 and web0
+are low, a read word is held until the next rising edge and is unknown after
+any other edge, and din0 is unused without a write. The model stores one word
+at a free address shared by all four macros and gives both copies the same
+word at another address only when both read it, which is sound because the
+watched words are compared in every cycle. Every other merger output and
+both watched table words are compared in every cycle without a strobe. Only
+insert_key_address and insert_word, which go to the sort window, are still
+compared with insert_valid. The time in the table is that of a separate run
+of ``make mutant-proofs`` on the same files (37 s search, 784 s proof), not
+of run 9's own checks, which predate the task.
+
+The table side of mutant 111 is therefore proved. The window side rests on
+reading the window's arrival stage, which loads the insert word and key only
+with insert_valid, so the mutant stays listed as open. A proof with the
+window at the block's depth of 24 inside the check did not finish within
+20 minutes (2-induction), and one at depth 2 passed but is not the block's
+window. The proofs assume that the merger registers without reset, and the
+SRAM contents, start equal in both copies, and pad_walk_table removes the
+region table's own assertion on its free-entry finder, which needs the
+merger's protocol. ``make mutant-proofs-case`` runs two unequal mutants. One
+never loads pad_walk, and the search reports it at step 8 after reset. The
+other (tests/cases/table_written_while_idle) inverts table_wdata while
+table_write is low and makes the region table write in every cycle, and the
+table proof reports it at step 1.

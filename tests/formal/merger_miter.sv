@@ -4,7 +4,8 @@
 
 module merger_miter #(
   parameter bit PAD_WALK   = 1'b0,
-  parameter bit INVARIANTS = 1'b1
+  parameter bit INVARIANTS = 1'b1,
+  parameter bit TABLE      = 1'b0
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -21,7 +22,8 @@ module merger_miter #(
   input  logic [63:0] previous_rdata,
   input  logic [63:0] table_rdata,
   input  logic [8:0]  table_free,
-  input  logic        table_any_free
+  input  logic        table_any_free,
+  input  logic        scan_en
 );
 
   // ==========================================================================
@@ -57,7 +59,16 @@ module merger_miter #(
   logic [15:0] peak_cycles;
   logic [15:0] peak_events;
 
-  msd_merger u_design (.*);
+  logic [63:0] design_table_rdata;
+  logic [8:0]  design_table_free;
+  logic        design_table_any_free;
+
+  msd_merger u_design (
+    .*,
+    .table_rdata    (design_table_rdata),
+    .table_free     (design_table_free),
+    .table_any_free (design_table_any_free)
+  );
 
   logic        mutant_walk_busy;
   logic        mutant_current_read;
@@ -87,9 +98,15 @@ module merger_miter #(
   logic [15:0] mutant_walk_events;
   logic [15:0] mutant_peak_cycles;
   logic [15:0] mutant_peak_events;
+  logic [63:0] mutant_table_rdata;
+  logic [8:0]  mutant_table_free;
+  logic        mutant_table_any_free;
 
   msd_merger_mutant u_mutant (
     .*,
+    .table_rdata               (mutant_table_rdata),
+    .table_free                (mutant_table_free),
+    .table_any_free            (mutant_table_any_free),
     .walk_busy                 (mutant_walk_busy),
     .current_read              (mutant_current_read),
     .current_address           (mutant_current_address),
@@ -121,6 +138,62 @@ module merger_miter #(
   );
 
   // ==========================================================================
+  // Region table
+  // ==========================================================================
+
+  // With TABLE each copy drives its own region table, connected as in
+  // aizawl_msd.sv, with the SRAM model of sram_macro_model.sv. Without, both
+  // copies read the same free table inputs.
+  if (TABLE) begin : tables
+
+    msd_region_table u_design_table (
+      .clk                 (clk),
+      .rst_n               (rst_n),
+      .scan_en             (scan_en),
+      .read                (table_read),
+      .read_address        (table_read_address),
+      .rdata               (design_table_rdata),
+      .write               (table_write),
+      .write_address       (table_write_address),
+      .wdata               (table_wdata),
+      .valid_set           (table_valid_set),
+      .valid_set_address   (table_valid_set_address),
+      .valid_clear         (table_valid_clear),
+      .valid_clear_address (table_valid_clear_address),
+      .free_address        (design_table_free),
+      .any_free            (design_table_any_free)
+    );
+
+    msd_region_table u_mutant_table (
+      .clk                 (clk),
+      .rst_n               (rst_n),
+      .scan_en             (scan_en),
+      .read                (mutant_table_read),
+      .read_address        (mutant_table_read_address),
+      .rdata               (mutant_table_rdata),
+      .write               (mutant_table_write),
+      .write_address       (mutant_table_write_address),
+      .wdata               (mutant_table_wdata),
+      .valid_set           (mutant_table_valid_set),
+      .valid_set_address   (mutant_table_valid_set_address),
+      .valid_clear         (mutant_table_valid_clear),
+      .valid_clear_address (mutant_table_valid_clear_address),
+      .free_address        (mutant_table_free),
+      .any_free            (mutant_table_any_free)
+    );
+
+  end else begin : shared
+
+    assign design_table_rdata    = table_rdata;
+    assign design_table_free     = table_free;
+    assign design_table_any_free = table_any_free;
+    assign mutant_table_rdata    = table_rdata;
+    assign mutant_table_free     = table_free;
+    assign mutant_table_any_free = table_any_free;
+
+  end
+
+  // ==========================================================================
   // Start from reset
   // ==========================================================================
 
@@ -142,6 +215,45 @@ module merger_miter #(
     end
   end
 
+  if (TABLE) begin : table_start
+
+    // Registers without reset and SRAM contents
+    always_comb begin
+      if (first_cycle) begin
+        assume (tables.u_design_table.u_ram_lo.read_pending == tables.u_mutant_table.u_ram_lo.read_pending);
+        assume (tables.u_design_table.u_ram_lo.rdata == tables.u_mutant_table.u_ram_lo.rdata);
+        assume (tables.u_design_table.u_ram_lo.u_macro.dout0 == tables.u_mutant_table.u_ram_lo.u_macro.dout0);
+        assume (tables.u_design_table.u_ram_lo.u_macro.watch_word == tables.u_mutant_table.u_ram_lo.u_macro.watch_word);
+        assume (tables.u_design_table.u_ram_hi.read_pending == tables.u_mutant_table.u_ram_hi.read_pending);
+        assume (tables.u_design_table.u_ram_hi.rdata == tables.u_mutant_table.u_ram_hi.rdata);
+        assume (tables.u_design_table.u_ram_hi.u_macro.dout0 == tables.u_mutant_table.u_ram_hi.u_macro.dout0);
+        assume (tables.u_design_table.u_ram_hi.u_macro.watch_word == tables.u_mutant_table.u_ram_hi.u_macro.watch_word);
+      end
+    end
+
+    // SRAM model pairs
+    // Every macro watches the same address. A read of another address gives
+    // the same word to both copies only when both read that address.
+    logic [8:0] watch_address;
+
+    assign watch_address = tables.u_design_table.u_ram_lo.u_macro.watch_address;
+
+    always_comb begin
+      assume (tables.u_mutant_table.u_ram_lo.u_macro.watch_address == watch_address);
+      assume (tables.u_design_table.u_ram_hi.u_macro.watch_address == watch_address);
+      assume (tables.u_mutant_table.u_ram_hi.u_macro.watch_address == watch_address);
+      if (tables.u_design_table.u_ram_lo.u_macro.port_read && tables.u_mutant_table.u_ram_lo.u_macro.port_read
+          && tables.u_design_table.u_ram_lo.u_macro.addr0 == tables.u_mutant_table.u_ram_lo.u_macro.addr0) begin
+        assume (tables.u_design_table.u_ram_lo.u_macro.other_word == tables.u_mutant_table.u_ram_lo.u_macro.other_word);
+      end
+      if (tables.u_design_table.u_ram_hi.u_macro.port_read && tables.u_mutant_table.u_ram_hi.u_macro.port_read
+          && tables.u_design_table.u_ram_hi.u_macro.addr0 == tables.u_mutant_table.u_ram_hi.u_macro.addr0) begin
+        assume (tables.u_design_table.u_ram_hi.u_macro.other_word == tables.u_mutant_table.u_ram_hi.u_macro.other_word);
+      end
+    end
+
+  end
+
   // ==========================================================================
   // Outputs
   // ==========================================================================
@@ -149,7 +261,8 @@ module merger_miter #(
   // With PAD_WALK the data of a write or insertion is compared only with its
   // strobe, because the mutant's idle-cycle operands reach these registers
   // while the strobe is low. The region table and the sort window read them
-  // only with the strobe.
+  // only with the strobe. With TABLE the signals to the region table stay
+  // inside the miter, and the table contents are compared instead.
   logic strobe_write;
   logic strobe_set;
   logic strobe_insert;
@@ -166,15 +279,17 @@ module merger_miter #(
     current_wdata_equal:             assert (current_wdata == mutant_current_wdata);
     previous_read_equal:             assert (previous_read == mutant_previous_read);
     previous_address_equal:          assert (previous_address == mutant_previous_address);
-    table_read_equal:                assert (table_read == mutant_table_read);
-    table_read_address_equal:        assert (table_read_address == mutant_table_read_address);
-    table_write_equal:               assert (table_write == mutant_table_write);
-    table_write_address_equal:       assert (!strobe_write || table_write_address == mutant_table_write_address);
-    table_wdata_equal:               assert (!strobe_write || table_wdata == mutant_table_wdata);
-    table_valid_set_equal:           assert (table_valid_set == mutant_table_valid_set);
-    table_valid_set_address_equal:   assert (!strobe_set || table_valid_set_address == mutant_table_valid_set_address);
-    table_valid_clear_equal:         assert (table_valid_clear == mutant_table_valid_clear);
-    table_valid_clear_address_equal: assert (table_valid_clear_address == mutant_table_valid_clear_address);
+    if (!TABLE) begin
+      table_read_equal:                assert (table_read == mutant_table_read);
+      table_read_address_equal:        assert (table_read_address == mutant_table_read_address);
+      table_write_equal:               assert (table_write == mutant_table_write);
+      table_write_address_equal:       assert (!strobe_write || table_write_address == mutant_table_write_address);
+      table_wdata_equal:               assert (!strobe_write || table_wdata == mutant_table_wdata);
+      table_valid_set_equal:           assert (table_valid_set == mutant_table_valid_set);
+      table_valid_set_address_equal:   assert (!strobe_set || table_valid_set_address == mutant_table_valid_set_address);
+      table_valid_clear_equal:         assert (table_valid_clear == mutant_table_valid_clear);
+      table_valid_clear_address_equal: assert (table_valid_clear_address == mutant_table_valid_clear_address);
+    end
     insert_valid_equal:              assert (insert_valid == mutant_insert_valid);
     insert_key_address_equal:        assert (!strobe_insert || insert_key_address == mutant_insert_key_address);
     insert_word_equal:               assert (!strobe_insert || insert_word == mutant_insert_word);
@@ -187,6 +302,16 @@ module merger_miter #(
     walk_events_equal:               assert (walk_events == mutant_walk_events);
     peak_cycles_equal:               assert (peak_cycles == mutant_peak_cycles);
     peak_events_equal:               assert (peak_events == mutant_peak_events);
+  end
+
+  // Table contents
+  // The watched words are compared as outputs, and the SRAM model is sound
+  // only while they are equal.
+  if (TABLE) begin : table_outputs
+    always_comb begin
+      table_low_equal:  assert (tables.u_design_table.u_ram_lo.u_macro.watch_word == tables.u_mutant_table.u_ram_lo.u_macro.watch_word);
+      table_high_equal: assert (tables.u_design_table.u_ram_hi.u_macro.watch_word == tables.u_mutant_table.u_ram_hi.u_macro.watch_word);
+    end
   end
 
   // ==========================================================================
@@ -354,6 +479,38 @@ module merger_miter #(
       assert (u_design.walked == u_mutant.walked);
       assert (u_design.walk_track_term == u_mutant.walk_track_term);
       assert (u_design.walk_address_term == u_mutant.walk_address_term);
+    end
+
+
+    // Region table registers
+    // Equal in every cycle, since the table takes the operands that may
+    // differ only with their strobes. The merger's signals to the table are
+    // held as they are compared without TABLE.
+    if (TABLE) begin : table_state
+      always_comb begin
+        assert (table_read == mutant_table_read);
+        assert (table_read_address == mutant_table_read_address);
+        assert (table_write == mutant_table_write);
+        assert (!strobe_write || table_write_address == mutant_table_write_address);
+        assert (!strobe_write || table_wdata == mutant_table_wdata);
+        assert (table_valid_set == mutant_table_valid_set);
+        assert (!strobe_set || table_valid_set_address == mutant_table_valid_set_address);
+        assert (table_valid_clear == mutant_table_valid_clear);
+        assert (table_valid_clear_address == mutant_table_valid_clear_address);
+      end
+
+      always_comb begin
+        assert (tables.u_design_table.valid == tables.u_mutant_table.valid);
+        assert (tables.u_design_table.second == tables.u_mutant_table.second);
+        assert (tables.u_design_table.any_free == tables.u_mutant_table.any_free);
+        assert (tables.u_design_table.free_address == tables.u_mutant_table.free_address);
+        assert (tables.u_design_table.u_ram_lo.read_pending == tables.u_mutant_table.u_ram_lo.read_pending);
+        assert (tables.u_design_table.u_ram_lo.rdata == tables.u_mutant_table.u_ram_lo.rdata);
+        assert (!tables.u_design_table.u_ram_lo.read_pending || tables.u_design_table.u_ram_lo.u_macro.dout0 == tables.u_mutant_table.u_ram_lo.u_macro.dout0);
+        assert (tables.u_design_table.u_ram_hi.read_pending == tables.u_mutant_table.u_ram_hi.read_pending);
+        assert (tables.u_design_table.u_ram_hi.rdata == tables.u_mutant_table.u_ram_hi.rdata);
+        assert (!tables.u_design_table.u_ram_hi.read_pending || tables.u_design_table.u_ram_hi.u_macro.dout0 == tables.u_mutant_table.u_ram_hi.u_macro.dout0);
+      end
     end
 
   end

@@ -74,7 +74,7 @@ Every row of signoff/pending is listed below with its reason.
 |---|---|
 | window_release_bound | Review case S5 is open: the release bound is not raised during a walk, and table_fill drops 480 regions behind older open regions. |
 | merge_limit | More than eight merges in one walk are refused and counted in JOIN_LIMITS. |
-| mutant_survivors | Survivor 111 (pad_walk loaded in every idle cycle) is proved equal at every strobed merger output by `make mutant-proofs`, but table_wdata differs while table_write is low, and that no consumer reads it rests on reading the RTL. Survivor 108 is proved equal; the sign-off's mutant check counts both as equivalent. |
+| mutant_survivors | Survivor 111 (pad_walk loaded in every idle cycle) is proved equal by `make mutant-proofs` at every other merger output and, with each copy's region table and a model of the SRAM inside the check, at the table words. The insert word and key toward the sort window are compared only with insert_valid, and that the window reads them only then rests on reading the RTL; a proof with the window at depth 24 did not finish in 20 minutes. Survivor 108 is proved equal; the sign-off's mutant check counts both as equivalent. |
 | fifo_read_reset_drops | After a read-side reset, the two or three records taken before the write side sees it are flushed and counted in RD_RECORDS, not in RD_DROPS. |
 
 Weaknesses found and not mended, outside the pending rows:
