@@ -262,9 +262,10 @@ puts "clk_rd port buffer drives [llength $rd_loads] controller pins"
 # pin, which sits above its controller, met the controller's gate and six
 # registers directly (run 7). Run 8 put a clkbuf_4 at the centre of those
 # loads; timed again on run 8's routed database and extracted parasitics at
-# ss, a clkbuf_16 there brings the mux output 58 ps earlier (1.106 against
-# 1.164 ns), since its sharper edge shortens the gate's own delay, and the
-# latest clk_core sink was then 1 ps over the 3.2 ns cap.
+# ss, a clkbuf_16 there brings the gate's clock 58 ps and the mux output
+# 85 ps earlier (1.079 against 1.164 ns), since its sharper edge also
+# shortens the gate's own delay. The latest clk_core sink was then 1 ps over
+# the 3.2 ns cap.
 set port_net   [[ord::get_db_block] findNet clk_core]
 set core_loads [port_loads $port_net]
 add_tree_buffer clk_core_port_buffer $clock_buffer $port_net [centre $core_loads] \

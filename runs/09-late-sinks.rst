@@ -10,7 +10,9 @@ Run 8 passed sign-off, but the project's insertion table missed on one row:
 clk_core at ss reached 3.201 ns against the 3.2 ns cap in func and
 capture, counted from the input of the constraints' clkbuf_8 on the port.
 Run 9 rebuilt the layout from the clock tree stage, with the placement of
-run 8 and the scripts of commit ``71cbe5b``.
+run 8 and the scripts of commit ``71cbe5b``. (A later commit corrects one
+comment in ``flow/cts.tcl``, which gave the port buffer's gain at the mux
+as 58 ps; 58 ps is the gain at the gate's clock pin and 85 ps at the mux.)
 
 1 Cause
 =======
@@ -64,7 +66,7 @@ Run 8's tree                                3.246      3.026      0.386
 Spines limited to 600 um half perimeter     3.432      3.144      0.785
 Four roots at the mux                       3.300      3.055      0.440
 Roots 30% of the way to their branches      3.388      3.164      0.394
-Late-sink pass (below)                      3.215      3.027      0.355
+Late-sink pass, clkbuf_4 port buffer        3.215      3.027      0.355
 ==========================================  =========  =========  ========
 
 3 Fix
