@@ -502,24 +502,81 @@ entry, and the entries behind its place shift by one in the same cycle. The
 window accepts one insertion per core cycle.
 
 The head leaves when its key is smaller than the release bound, the smallest
-key that any open region can still have. During walk T the bound is the
-smallest of:
+key that any open region can still have. Release 1.0 took the smallest open
+key at the start of each walk and did not raise it while the walk ran.
+Release 1.1 (functional ECO 1) follows the open regions through the walk as
+section 5.11.1 gives. A region that finds the window full is dropped and
+counted in REGION_DROPS. A head that leaves in the cycle of an insertion frees
+its entry for it.
 
-* the smallest key of the table regions open at the start of the walk, taken
-  at the end of walk T - 1 (it is not raised while the walk runs),
-* the smallest key that any join, allocation, merge or split of this walk
-  has given a region,
-* (T - 1, i), which no single of the previous track at or after P[i] can
-  precede.
+Every region that leaves precedes every region still open, so the stream is
+in increasing key order whatever the timing, and a region is dropped only
+when the window is full.
 
-Between walks the bound is the smaller of the smallest key of the open table
-regions and (T, 0). A region that finds the window full is dropped and counted
-in REGION_DROPS. A head that leaves in the cycle of an insertion frees its
-entry for it.
+5.11.1 Release bound (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every region that leaves precedes every region still open, so the stream is in
-increasing key order whatever the timing, and a region is dropped only when
-the window is full.
+The key track of a region is its first track (section 3.5), and during walk T
+every open table region has a first track from T - 16 to T: a region that is
+extended in walk T at an age of 16 is split (section 5.6), and one that is not
+extended closes. The age of a region in walk T is T minus its first track, 0
+to 16. The merger keeps, for each age, the count of open table regions of that
+age (17 counts of 10 bits). At the start of each walk every count moves up one
+age. The count of age 16 is zero at the end of every walk, since each region
+of that age is split or closes in it, so no count is lost.
+
+Each step changes at most three keys, all known in the step's apply cycle
+from the operands that the decide cycle read and the entry that it wrote:
+
+* the written region gains its new key when it is allocated, or when its key
+  differs from the key it had (a single of the previous track joining with a
+  smaller key, section 5.3, or a split, sections 5.5 and 5.6): the count of
+  the new key's age rises and, if the region had a key, the count of the old
+  key's age falls;
+* an absorbed region loses its key (section 5.5);
+* a region that closes loses its key (section 5.7).
+
+For the ages 0, 1 and 2 the merger also keeps a lower address bound, the
+smallest key address given to a region of that age since its count was last
+zero, and bucket counts: the key addresses 0 to 511 fall into 32 buckets of
+16 addresses, and a count of 0 to 16 per bucket says how many open regions of
+that age have a key in the bucket. Every key that a walk gives is of age 0 or
+1, so every open region of age 2 or less is in its age's buckets, and a key
+that leaves is taken out of the bucket it was put in. At the start of each
+walk the bucket counts and lower address bounds move up one age with the
+counts; those of age 2 are dropped, since from age 3 on only the count is
+kept, and those of age 0 start empty. Within one age the key addresses are
+positions on one track's list, so no two open regions of an age share a key.
+The regions of age 2 in walk T are mostly those that walk T - 1 founded, and
+they make up most of the closes of walk T.
+
+The open term is (T - a, address) for the largest age a whose count is not
+zero, where the address is 0 for an age of 3 or more, and for the ages 0 to 2
+the larger of the age's lower address bound and 16 times its lowest bucket
+whose count is not zero.
+
+During walk T the bound is the smaller of the open term and (T - 1, i), which
+no single of the previous track at or after P[i] can precede. Between walks
+it is the smaller of the open term and (T, 0). With no open table region the
+open term is left out.
+
+The bound never falls. A new key is (T - 1, i) for an allocation or a single
+that joins, (T, j) for a split or a wrap join on the current track, and the
+survivor of a merge keeps its key, so no new key is smaller than (T - 1, i);
+the term (T - 1, i) reaches the bound one cycle later than the counts, so a
+key is counted before i passes it. A count falls in the apply cycle of the
+step that closes its region, one cycle after the region word is handed to the
+window, and the bound reaches the window's head compare three cycles after
+it, so a region is in the window before the bound can pass its key.
+
+The bound is exact to the track for ages 3 and more, and to 16 addresses, or
+to the lower address bound where that is larger, for ages 0 to 2. A region that closes behind an older open region still waits for
+it: the key order requires that. WINDOW_DEPTH (24) entries then hold the
+waiting regions, and further ones are dropped and counted.
+
+The counts take 17 x 10 flip-flops, the lower address bounds 3 x 9 and the
+bucket counts 3 x 32 x 5. The open term is formed in one register stage from
+the counts and the bound in a second, as in release 1.0.
 
 5.12 Defect port
 ----------------

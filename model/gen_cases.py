@@ -155,8 +155,8 @@ class HeldScanner(Scanner):
     last their estimated time times scale, and a case is accepted only if
     its results stay the same over a range of scales."""
 
-    def __init__(self, config_writes=(), timing=None, scale=1.0):
-        super().__init__(config_writes, timing)
+    def __init__(self, config_writes=(), timing=None, scale=1.0, rule="1.1"):
+        super().__init__(config_writes, timing, rule)
         self.scale = scale
         self.entries = []
         self.waiting = None
@@ -235,6 +235,7 @@ class Case:
     early_index:    int = None
     walk_writes:    list = dataclasses.field(default_factory=list)
     fifo_held:      bool = False
+    release:        str = "1.0"
 
 
 def ring_write(cycle, address, data):
@@ -464,6 +465,21 @@ def case_table_fill():
     reads = [(layout.cycle(four, 2000), (REG_JOIN_LIMITS, REG_WALK_EVENTS))]
     return Case("table_fill", "R7: 512 table entries in use, a wrap join refused at a full table, 504 closes in one walk",
                 layout, reads=reads, drops_expected=True)
+
+
+def case_release_in_walk():
+    layout = Layout(18, 2400)
+    one, two, three, four = layout.add(4)
+    for track in (one, two, three, four):
+        layout.plant(track, word_cell(2), 3, "missing")
+    for k in range(200):
+        layout.plant(three, word_cell(20 + 10 * k), 3, "missing")
+        layout.plant(four, word_cell(20 + 10 * k), 3, "missing")
+    layout.add()
+    layout.build()
+    return Case("release_in_walk", "S5: an old region closes at the start of a walk and 200 younger regions close "
+                "behind it in the same walk; release 1.1's bound lets them leave as they close", layout,
+                release="1.1")
 
 
 def case_index_wrap():
@@ -697,7 +713,7 @@ def case_backpressure():
 CASES = [
     case_workload, case_nested_types, case_dense_flags, case_track_overflow, case_long_region,
     case_table_fill, case_index_wrap, case_reset_rd, case_reset_core, case_reset_ring, case_ring_config,
-    case_backpressure,
+    case_backpressure, case_release_in_walk,
 ]
 
 
@@ -714,10 +730,10 @@ def require(condition, message):
         raise CaseError(message)
 
 
-def run_model(case, timing=None, scale=1.0):
+def run_model(case, timing=None, scale=1.0, rule="1.1"):
     if case.fifo_held:
-        return HeldScanner(case.config, timing, scale).run(case.layout.words, case.actions)
-    return Scanner(case.config, timing).run(case.layout.words, case.actions)
+        return HeldScanner(case.config, timing, scale, rule=rule).run(case.layout.words, case.actions)
+    return Scanner(case.config, timing, rule=rule).run(case.layout.words, case.actions)
 
 
 def check_records(case, scanner):
@@ -844,6 +860,10 @@ def check_window(case, scanner):
     peak = scanner.core.merger.window.peak
     if not case.drops_expected:
         require(peak <= WINDOW_LIMIT, f"sort window may hold {peak} regions")
+    if case.release == "1.1":
+        earlier = run_model(case, rule="1.0")
+        require(earlier.core.merger.window.drops > 0,
+                "a case of release 1.1's release bound must overflow the window under release 1.0's bound")
     require(not scanner.held_at_end(), "regions still held at the end of the stimulus")
     require(not scanner.core.merger.notes, f"case depends on an open reading: {scanner.core.merger.notes}")
     require(not scanner.core.current.events and not scanner.core.writing, "events left unwalked at the end")

@@ -16,6 +16,7 @@ TRACK_EVENTS    = 512
 TABLE_ENTRIES   = 512
 FORWARD_ENTRIES = 8
 AGE_LIMIT       = 16
+WINDOW_DEPTH    = 24
 TRACK_MASK      = 0x3FFF
 ENVELOPE_RESET  = 1008
 
@@ -324,13 +325,18 @@ class Emitted:
 
 
 class SortWindow:
-    """Occupancy estimate of the sort window, one release per merger step."""
+    """Occupancy estimate of the sort window, one release per merger step.
+    peak counts every region that would wait; drops estimates the regions
+    that would find WINDOW_DEPTH entries taken."""
 
     def __init__(self):
         self.keys = []
         self.peak = 0
+        self.drops = 0
 
     def insert(self, key):
+        if len(self.keys) >= WINDOW_DEPTH:
+            self.drops += 1
         self.keys.append(key)
         self.keys.sort(key=functools.cmp_to_key(key_compare))
         self.peak = max(self.peak, len(self.keys))
@@ -342,10 +348,74 @@ class SortWindow:
             count += 1
 
 
+class OpenKeys:
+    """Counts of the open table regions by age, with lower address bounds and
+    bucket counts for the ages 0 to 2 (plan 5.11.1, release 1.1)."""
+
+    AGES = AGE_LIMIT + 1
+    NEAR = 3
+    BUCKET = 16
+
+    def __init__(self):
+        self.track = None
+        self.counts = [0] * self.AGES
+        self.low = [0] * self.NEAR
+        self.buckets = [[0] * (TABLE_ENTRIES // self.BUCKET) for _ in range(self.NEAR)]
+
+    def start_walk(self, track):
+        if self.track is not None and any(self.counts):
+            assert track_difference(track, self.track) == 1, ("walks not consecutive", self.track, track)
+        assert self.counts[-1] == 0, ("regions of age 16 left open", self.counts)
+        self.track = track
+        self.counts = [0] + self.counts[:-1]
+        self.low = [0] + self.low[:-1]
+        self.buckets = [[0] * (TABLE_ENTRIES // self.BUCKET)] + self.buckets[:-1]
+
+    def age(self, key):
+        age = track_difference(self.track, key[0])
+        assert 0 <= age < self.AGES, ("key outside the age window", self.track, key)
+        return age
+
+    def remove(self, key):
+        age = self.age(key)
+        assert self.counts[age] > 0, ("count underflow", key)
+        self.counts[age] -= 1
+        if age < self.NEAR:
+            bucket = self.buckets[age]
+            assert bucket[key[1] // self.BUCKET] > 0, ("bucket underflow", key)
+            bucket[key[1] // self.BUCKET] -= 1
+
+    def add(self, key):
+        age = self.age(key)
+        assert age <= 1, ("a walk gives only keys of age 0 or 1", key)
+        self.low[age] = key[1] if self.counts[age] == 0 else min(self.low[age], key[1])
+        self.counts[age] += 1
+        self.buckets[age][key[1] // self.BUCKET] += 1
+
+    def change(self, old, new):
+        if old != new:
+            self.remove(old)
+            self.add(new)
+
+    def term(self):
+        """(track, address) of the open term, or None with no open region."""
+        for age in range(self.AGES - 1, -1, -1):
+            if self.counts[age]:
+                address = 0
+                if age < self.NEAR:
+                    lowest = next(k for k, count in enumerate(self.buckets[age]) if count)
+                    address = max(self.low[age], self.BUCKET * lowest)
+                return ((self.track - age) & TRACK_MASK, address)
+        return None
+
+
 class Merger:
 
-    def __init__(self, emit):
+    def __init__(self, emit, rule="1.1", check_bound=False):
         self.emit = emit
+        self.rule = rule
+        self.check_bound = check_bound
+        self.keys = OpenKeys()
         self.table = {}
         self.reserved = set()
         self.forward_running = {}
@@ -373,11 +443,19 @@ class Merger:
     def note_use(self):
         self.peak_use = max(self.peak_use, len(self.table) + len(self.reserved))
 
-    def open_bound(self, track):
+    def exact_bound(self, track):
         bound = (track, 0)
         for region in self.table.values():
             bound = key_min(bound, region.key)
         return bound
+
+    def open_bound(self, track):
+        """Release bound between walks: release 1.0 takes the smallest open
+        key, release 1.1 the open term of plan 5.11.1."""
+        if self.rule == "1.0":
+            return self.exact_bound(track)
+        term = self.keys.term()
+        return (track, 0) if term is None else key_min(term, (track, 0))
 
     # walk of track T against T - 1, plan sections 5.2 to 5.9
     def walk(self, track, previous, current, join, pad, cycle=0):
@@ -393,16 +471,26 @@ class Merger:
         for region in self.table.values():
             start_bound = region.key if start_bound is None else key_min(start_bound, region.key)
         touched = [None]
+        keys = self.keys
+        keys.start_walk(track)
 
         def touch(key):
             touched[0] = key if touched[0] is None else key_min(touched[0], key)
 
         def bound_now(i):
             bound = (before, i)
-            if start_bound is not None:
-                bound = key_min(bound, start_bound)
-            if touched[0] is not None:
-                bound = key_min(bound, touched[0])
+            if self.rule == "1.0":
+                if start_bound is not None:
+                    bound = key_min(bound, start_bound)
+                if touched[0] is not None:
+                    bound = key_min(bound, touched[0])
+                return bound
+            term = keys.term()
+            if term is not None:
+                bound = key_min(bound, term)
+            if self.check_bound:
+                assert not key_less(self.exact_bound(track), bound) or not self.table, \
+                    ("bound above an open key", track, i, bound, self.exact_bound(track))
             return bound
 
         def emit(key, word):
@@ -431,6 +519,7 @@ class Merger:
             span = track_difference(before, region.first)
             emit(region.key, encode_region(1, region.first, span, region.minimum, region.maximum))
             touch(region.key)
+            old_key = region.key
             self.splits += 1
             region.first = track
             region.key_address = j
@@ -438,6 +527,7 @@ class Merger:
             region.maximum = C[j].end
             region.tail = j
             region.parity = parity
+            keys.change(old_key, region.key)
             touch(region.key)
 
         def extend(number, j):
@@ -472,6 +562,7 @@ class Merger:
             survivor.parity = parity
             survivor.tail = tail
             del self.table[absorbed.number]
+            keys.remove(absorbed.key)
             self.reserved.add(absorbed.number)
             for forward in (self.forward_running, self.forward_before):
                 for old, new in forward.items():
@@ -485,10 +576,12 @@ class Merger:
                 survivor.take(C[j])
                 emit(survivor.key, encode_region(1, survivor.first, span, survivor.minimum, survivor.maximum))
                 self.splits += 1
+                old_key = survivor.key
                 survivor.first = track
                 survivor.key_address = j
                 survivor.minimum = C[j].start
                 survivor.maximum = C[j].end
+                keys.change(old_key, survivor.key)
                 touch(survivor.key)
             return True
 
@@ -503,6 +596,7 @@ class Merger:
                 region = Region(number, before, i, j, min(P[i].start, C[j].start),
                                 max(P[i].end, C[j].end), parity)
                 self.table[number] = region
+                keys.add(region.key)
                 region_p[i] = number
                 region_c[j] = number
                 touch(region.key)
@@ -511,6 +605,7 @@ class Merger:
                 region = self.table[x]
                 region.take(P[i])
                 if key_less((before, i), region.key):
+                    keys.change(region.key, (before, i))
                     region.first, region.key_address = before, i
                 region_p[i] = x
                 touch(region.key)
@@ -534,6 +629,7 @@ class Merger:
                 region = Region(number, track, j0, j1, min(C[j0].start, C[j1].start),
                                 max(C[j0].end, C[j1].end), parity)
                 self.table[number] = region
+                keys.add(region.key)
                 region_c[j0] = number
                 region_c[j1] = number
                 touch(region.key)
@@ -545,6 +641,7 @@ class Merger:
                 region.take(C[joining])
                 region.tail = max(region.tail, j1)
                 if key_less((track, joining), region.key):
+                    keys.change(region.key, (track, joining))
                     region.first, region.key_address = track, joining
                 region_c[joining] = number
                 touch(region.key)
@@ -565,6 +662,7 @@ class Merger:
                 span = track_difference(before, region.first)
                 emit(region.key, encode_region(0, region.first, span, region.minimum, region.maximum))
                 del self.table[r]
+                keys.remove(region.key)
 
         # wrap comparisons
         if n_p and n_c and wraps(P[n_p - 1], previous.last, C[0]):
@@ -625,15 +723,16 @@ class Walk:
 
 class Core:
 
-    def __init__(self, count_dropped_types=False):
+    def __init__(self, count_dropped_types=False, rule="1.1"):
         self.count_dropped_types = count_dropped_types
+        self.rule = rule
         self.segments = []
         self.reset()
 
     def reset(self):
         self.segment = []
         self.segments.append(self.segment)
-        self.merger = Merger(self.segment.append)
+        self.merger = Merger(self.segment.append, self.rule)
         self.synced = False
         self.track = 0
         self.writing = []
@@ -753,7 +852,7 @@ ACT_CAPTURE    = 0x08    # the line and its repeat arrive by two capture pulses,
 
 class Scanner:
 
-    def __init__(self, config_writes=(), timing=None):
+    def __init__(self, config_writes=(), timing=None, rule="1.1"):
         self.timing = timing or Timing()
         self.ring = dict(RESET_VALUES)
         for address, data in config_writes:
@@ -762,7 +861,7 @@ class Scanner:
         self.core_config = self.rd_config
         self.tracker = LevelTracker()
         self.builder = EventBuilder()
-        self.core = Core(self.timing.count_dropped_types)
+        self.core = Core(self.timing.count_dropped_types, rule)
         self.rd_records = 0
         self.rd_drops = 0
         self.records = []

@@ -441,3 +441,67 @@ def test_core_reset_loses_open_regions_and_restarts_numbering():
     assert [decode_region(word) for word in scanner.stream()] == [region(1, 1, 75, 76)]
     assert scanner.counters()[REG_TRACKS] == 3
     assert scanner.rd_records == 5
+
+
+# ----------------------------------------------------------------------------
+# Release bound, release 1.1 (plan 5.11.1)
+# ----------------------------------------------------------------------------
+
+def random_walks(seed, tracks=40, checked=True, rule="1.1"):
+    """Random lists walked with the bound compared to every open key at each step."""
+    rng = random.Random(seed)
+    merger = Merger(lambda item: None, rule, check_bound=checked)
+    previous = TrackList()
+    for track in range(1, tracks + 1):
+        events = []
+        angle = rng.randint(0, 6)
+        while angle < 2000 and len(events) < 120:
+            length = rng.choice((0, 0, 1, 3, 12))
+            if 990 <= angle <= 1020 or 1490 <= angle <= 1520:
+                angle += 40
+                continue
+            events.append(Event(angle, angle + length))
+            angle += length + rng.randint(3, 40)
+        # a scratch on every track and one on most, split at the age limit
+        events.append(Event(1000, 1004))
+        if rng.random() < 0.8:
+            events.append(Event(1500, 1502))
+        if rng.random() < 0.3:
+            events.append(Event(2045, 2047))
+        events.sort(key=lambda event: event.start)
+        current = TrackList(events, 8 * 2048)
+        merger.walk(track & 0x3FFF, previous, current, True, rng.choice((0, 1, 2)))
+        previous = current
+    return merger
+
+
+@pytest.mark.parametrize("seed", range(6))
+def test_release_bound_never_passes_an_open_key(seed):
+    merger = random_walks(seed)
+    assert merger.splits > 0 or merger.peak_use > 0
+
+
+def test_release_bound_check_fails_on_a_bound_without_the_older_ages():
+    import msd_model
+    original = msd_model.OpenKeys.term
+
+    def youngest_only(self):
+        for age in range(0, self.AGES):
+            if self.counts[age]:
+                return ((self.track - age) & 0x3FFF, 0)
+        return None
+
+    msd_model.OpenKeys.term = youngest_only
+    try:
+        with pytest.raises(AssertionError, match="bound above an open key"):
+            random_walks(1)
+    finally:
+        msd_model.OpenKeys.term = original
+
+
+def test_release_bound_counts_every_open_region():
+    merger = random_walks(3, checked=False)
+    ages = [0] * 17
+    for region in merger.table.values():
+        ages[(merger.keys.track - region.first) & 0x3FFF] += 1
+    assert ages == merger.keys.counts
