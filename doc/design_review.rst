@@ -20,7 +20,8 @@ and the test or run that covers it. Bench runs are named as in the testbench
 ==========
 
 The findings of both reviews are listed below. The second review's cases are
-numbered S1 to S6.
+numbered S1 to S6. Section 3 lists the review of the release bound of release
+1.1.
 
 .. list-table::
    :header-rows: 1
@@ -142,12 +143,16 @@ numbered S1 to S6.
      - After the smallest open region closes or splits, the next smallest key
        is in SRAM and cannot be found in time.
      - high
-     - Open. The release bound keeps the smallest key taken at the start of
-       the walk, which is safe but not raised during the walk. Regions that
-       close behind an older open region wait until the walk ends, and a walk
-       that closes more than WINDOW_DEPTH of them drops and counts the rest.
-       The age split bounds the wait to 16 walks.
-     - listed as open; table_fill shows 480 drops behind older open regions
+     - Release 1.0: open; the bound keeps the smallest key taken at the
+       start of the walk. Release 1.1 (functional ECO 1): the bound follows
+       the open regions during the walk by counts per age, with 16-address
+       buckets for the ages 0 to 2 (plan 5.11.1), reviewed again as E1 to
+       E11 below. A region that closes behind an older open region still
+       waits for it, as the key order requires.
+     - release_in_walk (release 1.0 drops 177 of 201 regions, release 1.1
+       none); table_fill drops 480 in both releases, as many as an exact
+       bound gives in the reference model, since eight older regions stay
+       open until the end of the walk
    * - S6
      - A reset of clk_rd alone restarted the track count and the detector
        settings while the core kept its lists.
@@ -156,3 +161,114 @@ numbered S1 to S6.
        next track with joining off, and configuration is sent again in every
        transfer round (plan 6.2, 8).
      - reset_rd
+
+3 Review of the release bound (release 1.1)
+===========================================
+
+The change to plan 5.11 was reviewed from the requirements and the changed
+plan alone, before the RTL of functional ECO 1 was written, by one reviewer
+who had not worked on it, with concrete cases on the stream order, splits and
+merges in the cycle the bound moves, resets of each domain, the window full,
+index and track wrap, empty and back-to-back walks, and regions of age 16.
+The reviewed text had two bucket sets (ages 1 and 2) and a bucket sum; it
+was changed to three bucket sets before the review ended, which findings E2
+and E3 also ask for. Model tests are in the reference model's unit tests;
+bench runs are named as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - E1
+     - The plan said a merge takes the largest of both tails, but the tail of
+       a region not yet extended in the walk points into the previous list;
+       such a region would never close.
+     - high
+     - Plan 5.5 now takes R's tail only if R was already extended in the
+       walk. The RTL and the model did so already.
+     - model test test_merge_takes_no_tail_of_a_region_not_yet_extended,
+       seen failing on a model that takes every tail
+   * - E2
+     - Nothing recorded whether a region of age 1 or 2 was in a bucket, so a
+       close or an absorb could lower another region's bucket and let the
+       bound pass an open key.
+     - high
+     - Every key of age 0 to 2 is in a bucket: three bucket sets move up one
+       age at each walk start (plan 5.11.1).
+     - model test test_release_bound_never_passes_an_open_key (every open
+       key against the bound at every step, six seeds with splits, wraps and
+       merges), seen failing on a bound that leaves out the older ages;
+       test_release_bound_counts_every_open_region; the thirteen bench runs on
+       the ECO RTL
+   * - E3
+     - The lower address bounds did not move up with the counts, so the age-2
+       bound was never set.
+     - high
+     - They move with the counts and buckets (plan 5.11.1).
+     - as E2
+   * - E4
+     - The bound falls when the oldest regions pass from age 2 to age 3, whose
+       address is 0, and (T - 1, i) does not fit 9 bits once i passes the
+       last previous event.
+     - medium
+     - The bound register keeps its larger value, which stays valid since no
+       later key is smaller; (T, 0) stands once i has passed the last event,
+       as the RTL already did (plan 5.11.1).
+     - as E2 (the model keeps the same maximum)
+   * - E5
+     - The order of the last step's count change, the new T and the shift at
+       a walk boundary was not stated; one order leaves a phantom count, the
+       other forms the term one track too high.
+     - medium
+     - A walk starts only after the last apply cycle; the counts follow T one
+       cycle after the start, and the term is formed against the track the
+       counts were taken on (plan 5.11.1).
+     - workload and track_overflow (walks back to back behind held markers);
+       every bench run on the ECO RTL
+   * - E6
+     - The last parity of a split part was not stated; read literally the
+       part would never close.
+     - medium
+     - Plan 5.5 and 5.6 now give the split part the last parity of T, as the
+       RTL and the model did.
+     - long_region
+   * - E7
+     - First tracks are held in 5 bits; compared directly they pick the wrong
+       survivor across a 32-track wrap.
+     - medium
+     - Plan 5.5 now compares them by age, T minus the first track in 5-bit
+       arithmetic, as the RTL did.
+     - long_region (50 tracks, across the 5-bit wrap)
+   * - E8
+     - A full window drops the region that every waiting entry is held
+       behind.
+     - medium
+     - Not taken in release 1.1: the window is unchanged by ECO 1. The order
+       is kept and the drop is counted in REGION_DROPS. Listed as open.
+     - listed as open
+   * - E9
+     - A region joined across the index on one track gets key (T, 0) and holds
+       every single of track T for the next walk.
+     - medium
+     - Not taken: the key is the specification's (plan 5.8) and a change would
+       change the order of existing streams; release 1.0 holds the same
+       singles. Listed as open.
+     - listed as open; index_wrap
+   * - E10
+     - After defect_ready is low for more than 8,192 tracks the signed head
+       compare reads the head as above the bound; after a clk_core reset the
+       key order starts again.
+     - low
+     - Stated as limits in the interface description (region stream).
+     - none (by reading)
+   * - E11
+     - The plan's timing paragraph named only closes, not the registers, and
+       not the range of one cycle's count change.
+     - low
+     - Reworded (plan 5.11.1).
+     - none (wording)

@@ -42,6 +42,15 @@ defect_ready are both high. defect_valid, once high, stays high with
 defect_data unchanged until the word is taken. The outputs have 5.4 ns and
 defect_ready 6.0 ns of the cycle outside the block.
 
+Words leave in increasing key order (plan, section 3.5) between resets of
+clk_core; after such a reset the order starts again. Keys compare by the
+signed 14-bit difference of their tracks, so the order holds while a word
+waits fewer than 8,192 tracks in the window; a head held longer is read as lying above
+the release bound until the bound is 8,192 tracks further on. A region
+leaves once no open region can precede it: in release 1.0 the release bound
+is raised only between walks, in release 1.1 also while a walk runs (plan,
+section 5.11).
+
 =================  =====  ======  ===========================================================
 Port               Width  Dir     Function
 =================  =====  ======  ===========================================================

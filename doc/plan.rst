@@ -384,9 +384,14 @@ takes C[j] in.
 -----------
 
 When C[j], which already belongs to X, meets an event of another table region
-R, the region with the smaller key survives and the other is absorbed. The
-survivor takes the union of both boxes, the earlier first track, the smaller
-key, last parity of T, and as tail the largest of both tails and j. The absorbed number is entered in the
+R, the region with the smaller key survives and the other is absorbed. First
+tracks are compared by age, T minus the first track in 5-bit arithmetic (the
+table holds bits 4:0 of the first track), which is 0 to 16; the larger age is
+the earlier track. The survivor takes the union of both boxes, the earlier
+first track, the smaller key, last parity of T, and as tail the largest of j,
+X's tail, and R's tail if R has already been extended in walk T. The tail of a
+region not yet extended in walk T is a position in the previous list and is
+not taken. The absorbed number is entered in the
 forward list, so that events that still carry it are resolved to the
 survivor. A forward entry made in walk T is kept to the end of walk T + 1,
 after which no stored event carries the number, and the number is freed. The
@@ -399,7 +404,7 @@ step, so a label resolves in one look-up.
 The survivor is held to the age limit as well. When T minus its first track
 is 16 or more after the merge, the merged region, C[j] included, leaves as
 continued with its key, and the region goes on under the survivor's number with
-first track T, key (T, j), box of C[j] alone and the tail it has after the
+first track T, last parity of T, key (T, j), box of C[j] alone and the tail it has after the
 merge, which can be n_c - 1 after a wrap join. C[j] is then in both parts. The split is counted in SPLITS.
 
 5.6 Splitting
@@ -407,8 +412,8 @@ merge, which can be n_c - 1 after a wrap join. C[j] is then in both parts. The s
 
 A region that would be extended to a span of more than 15 tracks is split.
 The part so far (first track to T - 1) is emitted with continued set and its
-old key. The region goes on under the same number with first track T, key
-(T, j), box of C[j] alone and tail j. The split is counted in SPLITS. The
+old key. The region goes on under the same number with first track T, last
+parity of T, key (T, j), box of C[j] alone and tail j. The split is counted in SPLITS. The
 remainder holds C[j], so every continued region word is followed, later in the
 stream, by at least one more part of the region.
 
@@ -556,18 +561,34 @@ the larger of the age's lower address bound and 16 times its lowest bucket
 whose count is not zero.
 
 During walk T the bound is the smaller of the open term and (T - 1, i), which
-no single of the previous track at or after P[i] can precede. Between walks
-it is the smaller of the open term and (T, 0). With no open table region the
-open term is left out.
+no single of the previous track at or after P[i] can precede; once i has
+passed the last previous event, (T, 0) stands for it. Between walks it is the
+smaller of the open term and (T, 0). With no open table region the open term
+is left out. The bound register keeps its old value where the new one would
+be smaller: every key given later is at least (T - 1, i), which is at or above
+every earlier bound, so a bound once valid stays valid, and the bound does not
+fall where the open term coarsens (an age passing from 2 to 3 at a walk
+start).
 
-The bound never falls. A new key is (T - 1, i) for an allocation or a single
-that joins, (T, j) for a split or a wrap join on the current track, and the
-survivor of a merge keeps its key, so no new key is smaller than (T - 1, i);
-the term (T - 1, i) reaches the bound one cycle later than the counts, so a
-key is counted before i passes it. A count falls in the apply cycle of the
-step that closes its region, one cycle after the region word is handed to the
-window, and the bound reaches the window's head compare three cycles after
-it, so a region is in the window before the bound can pass its key.
+A walk starts only after the apply cycle of the last step of the walk before.
+T changes at the start; the counts, lower address bounds and buckets move up
+one age in the next cycle, and until then the open term is formed against the
+track that the counts were taken on, so the term is always formed from the
+counts and the T of one walk. One cycle changes a count by -2 to +1 (a merge
+that splits at the age limit takes two keys of age 16 and gives one of age
+0).
+
+No key is given below the bound. A new key is (T - 1, i) for an allocation or
+a single that joins, (T, j) for a split or a wrap join on the current track,
+and the survivor of a merge keeps its key, so no new key is smaller than
+(T - 1, i). The counts change at the end of the apply cycle, the open term is
+registered one cycle later and the bound one cycle after that; i is delayed
+by one register more than the counts before its term is formed, so a key is
+counted before i passes it. A closed region's word, or a split part's, is
+handed to the window at the end of the decide cycle, one cycle before its
+count falls, and the bound reaches the window's head compare three cycles
+after the bound register, so a region is in the window before the bound can
+pass its key.
 
 The bound is exact to the track for ages 3 and more, and to 16 addresses, or
 to the lower address bound where that is larger, for ages 0 to 2. A region that closes behind an older open region still waits for

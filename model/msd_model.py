@@ -416,6 +416,7 @@ class Merger:
         self.rule = rule
         self.check_bound = check_bound
         self.keys = OpenKeys()
+        self.last_bound = None
         self.table = {}
         self.reserved = set()
         self.forward_running = {}
@@ -455,7 +456,11 @@ class Merger:
         if self.rule == "1.0":
             return self.exact_bound(track)
         term = self.keys.term()
-        return (track, 0) if term is None else key_min(term, (track, 0))
+        bound = (track, 0) if term is None else key_min(term, (track, 0))
+        if self.last_bound is not None and key_less(bound, self.last_bound):
+            bound = self.last_bound
+        self.last_bound = bound
+        return bound
 
     # walk of track T against T - 1, plan sections 5.2 to 5.9
     def walk(self, track, previous, current, join, pad, cycle=0):
@@ -488,6 +493,10 @@ class Merger:
             term = keys.term()
             if term is not None:
                 bound = key_min(bound, term)
+            # the bound keeps its larger value where the open term coarsens
+            if self.last_bound is not None and key_less(bound, self.last_bound):
+                bound = self.last_bound
+            self.last_bound = bound
             if self.check_bound:
                 assert not key_less(self.exact_bound(track), bound) or not self.table, \
                     ("bound above an open key", track, i, bound, self.exact_bound(track))

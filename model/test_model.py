@@ -505,3 +505,28 @@ def test_release_bound_counts_every_open_region():
     for region in merger.table.values():
         ages[(merger.keys.track - region.first) & 0x3FFF] += 1
     assert ages == merger.keys.counts
+
+
+def test_merge_takes_no_tail_of_a_region_not_yet_extended():
+    """Plan 5.5: R, not yet extended in the walk, survives a merge; its tail
+    still points into the previous list and is not taken, so R closes on the
+    next walk at the current event's position."""
+    words = []
+    merger = Merger(words.append)
+
+    def walk(track, previous, current):
+        merger.walk(track, TrackList(previous, 8000), TrackList(current, 8000), True, 1)
+
+    one = [Event(205, 605)]
+    two = [Event(10, 10), Event(150, 155), Event(210, 215), Event(400, 400), Event(600, 602)]
+    three = [Event(150, 212)]
+    walk(1, [], one)
+    walk(2, one, two)
+    walk(3, two, three)
+    assert len(merger.table) == 1
+    region = next(iter(merger.table.values()))
+    assert region.key == (1, 0) and region.tail == 0
+    walk(4, three, [])
+    assert merger.table == {}
+    regions = [decode_region(item.word) for item in words if item.key == (1, 0)]
+    assert len(regions) == 1 and regions[0]["first"] == 1 and regions[0]["span"] == 2
