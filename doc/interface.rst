@@ -132,7 +132,7 @@ Addr     Name             Type  Reset       Fields
                                             [26:24] base_shift, [30:28] env_shift
 0x03     PADDING          RW    0x00000002  [7:0] pad, angular padding in word angles
 0x08     RD_RECORDS       RO    0           [15:0] records written into the FIFO, wrapping
-0x09     RD_DROPS         RO    0           [15:0] records and markers dropped on the write side, saturating
+0x09     RD_DROPS         RO    0           [15:0] records and markers dropped on the write side, and from release 1.1 those flushed by a core reset, saturating
 0x0A     TRACKS           RO    0           [15:0] rotations since the core reset, wrapping
 0x0B     TRACK_DROPS      RO    0           [15:0] records dropped at a full track, saturating
 0x0C     REGIONS          RO    0           [15:0] region words sent on the defect stream, wrapping
@@ -153,6 +153,11 @@ clk_rd domain, the others to clk_core, and each is cleared by its own domain's
 reset. The ring reads them from the copies of the last status round, which read
 0 after a ring reset until that round completes. On a tie in event count the
 later walk sets PEAK_CYCLES and PEAK_EVENTS.
+
+A record that enters the FIFO is counted in RD_RECORDS even when a clk_core
+reset flushes it before it is read. From release 1.1 (functional ECO 1)
+RD_DROPS then counts it as well, and it counts a flushed marker in the same
+way; in release 1.0 RD_DROPS does not count flushed entries.
 
 2.2 Detector settings
 ---------------------
@@ -190,6 +195,9 @@ Merge with no free forward entry                 Not made, counted in JOIN_LIMIT
 Frame for this node during rst_ring_n            Not taken; ring_out_valid is low.
 Word on rd_* during rst_rd_n                     Ignored.
 defect_ready during rst_core_n                   Ignored; defect_valid is low.
+FIFO entries not yet read at rst_core_n          Flushed. From release 1.1, RD_DROPS rises by the number of flushed records and
+                                                 markers in one step, within five clk_rd cycles of the start of
+                                                 the reset.
 ===============================================  ==============================================================
 
 4 Throughput

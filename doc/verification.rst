@@ -159,9 +159,11 @@ gives the same checks with the routed netlist's delays.
 records flow, with the FIFO's own reset synchronizers, in Icarus. The
 two-flop synchronizers are replaced by a model that can make one
 reset-handshake bit (ready or hold) cross a clock edge later than the other
-and a pointer bit that changed within 0.5 ns of an edge resolve one edge
-late, so that the handshake is exercised as it can behave on silicon. The
-sweep is given below.
+and a pointer bit resolve one edge late, so that the handshake is exercised
+as it can behave on silicon. The model file sets no timescale, so its 0.5 ns
+window is read in seconds, and every pointer bit that changed since the
+previous edge can be late. That is stricter than the window alone. The sweep
+is given below.
 
 ===================  ===========================================================
 Parameter            Values
@@ -175,22 +177,43 @@ Reset offset         0.37 to 55.27 ns in 6.1 ns steps over the 60 ns pattern
 ===================  ===========================================================
 
 Every record taken after the write side left reset must be read exactly
-once, in order and intact, and the drop counter must rise by exactly the
-records not taken. Records unread when a reset begins, and those taken in
-the first four clk_rd edges after a read-side reset, may be lost. The read
-side must show empty during its own reset and within four clk_core edges
-of a write-side reset, and at least 40 records must pass after each reset.
-On the frozen RTL (commit ``78c45d5``) all 2,560 cases passed (181,175 records checked, 8,640
-handshake bits crossed a cycle late). Two broken copies made at run time
-must fail: a read side that ignores the write side's hold (1,280 cases fail,
-with stale and repeated records and wedges), and a write pointer crossing
-without its register (14 cases fail, all with the hold bit late).
+once, in order and intact. Each record offered must raise either RD_RECORDS
+or RD_DROPS by one. Records unread when a reset begins, and those taken in
+the first four clk_rd edges after a read-side reset, may be lost. After a
+read-side reset RD_DROPS must also rise, in one step and within the delay
+that the interface description gives, by exactly the records taken and never
+read. Over a case RD_DROPS therefore rises by the records not taken plus the
+records taken and flushed, and nothing else may raise it. The read side must
+show empty during its own reset and within four clk_core edges of a
+write-side reset, and at least 40 records must pass after each reset.
 
-The run found one gap. After a read-side reset the two records taken before
-the write side sees it (three with the ready bit late) are written and then
-flushed, and they count in RD_RECORDS but not in RD_DROPS. Overlapping
-resets of both sides, the test_mode reset bypass and the marker path are not
-exercised by this run.
+On release 1.0's RTL (commit ``78c45d5``) all 2,560 cases passed under the
+checks of that release, which did not ask for flushed entries to be counted;
+the run showed that the two or three records taken before the write side
+sees a read-side reset were flushed and counted in RD_RECORDS only. Release
+1.1 (functional ECO 1, its FIFO patch in eco/patches) counts them, and its
+copy of this bench (make eco1-fifo-reset, eco1-fifo-reset-case) holds it to
+the checks above. The results of that copy are given below. The first line
+is the patched RTL. The other three are broken copies made at run time,
+which must fail.
+
+=============================================  =====================================================
+FIFO                                           Result
+=============================================  =====================================================
+RTL                                            2,560 cases pass. 181,278 records checked,
+                                               10,955 taken and flushed by read-side resets and
+                                               counted (at most 15 in one reset), 8,640 handshake
+                                               bits a cycle late, 151,294 pointer bits an edge late.
+Read side ignores the write side's hold        1,403 cases fail, with stale and repeated records
+                                               and wedges.
+Write pointer crossing without its register    14 cases fail, all with the hold bit late.
+Flushed entries not counted                    1,278 of the 1,280 read-side cases fail.
+=============================================  =====================================================
+
+With the ready bit late the count arrives one clk_rd edge later than without
+skew, and a bench that allows one edge less fails 319 cases, all with the
+ready bit late. Overlapping resets of both sides, the test_mode reset bypass
+and the marker path, flushed markers included, are not exercised by this run.
 
 6 Clock controller waveforms with delays
 ========================================

@@ -408,10 +408,73 @@ for {set round 0} {$round < 12} {incr round} {
     }
   }
 }
-foreach inst $new_insts {
+# The positions are then spread: on a grid of 20 um bins, each new cell
+# takes the nearest bin, in rings around its position, whose cells would
+# still fill at most 65% of it. Placed at their positions and legalized
+# alone, the new cells filled every gap around the merger, 40 um bins were
+# 96 to 99% full, and global routing overflowed there.
+set bin_size [expr {20 * [$block getDbUnitsPerMicron]}]
+set bin_fill 0.65
+set core [$block getCoreArea]
+set bins_x [expr {([$core xMax] - [$core xMin]) / $bin_size}]
+set bins_y [expr {([$core yMax] - [$core yMin]) / $bin_size}]
+array set used {}
+array set blocked {}
+foreach inst [$block getInsts] {
+  if {[info exists is_new($inst)] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set bx [expr {([$box xMin] - [$core xMin]) / $bin_size}]
+  set by [expr {([$box yMin] - [$core yMin]) / $bin_size}]
+  if {[[$inst getMaster] isBlock]} {
+    set x1 [expr {([$box xMax] - [$core xMin]) / $bin_size}]
+    set y1 [expr {([$box yMax] - [$core yMin]) / $bin_size}]
+    for {set i [expr {$bx - 1}]} {$i <= $x1 + 1} {incr i} {
+      for {set j [expr {$by - 1}]} {$j <= $y1 + 1} {incr j} {
+        set blocked($i,$j) 1
+      }
+    }
+    continue
+  }
+  set area [expr {double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+  set used($bx,$by) [expr {([info exists used($bx,$by)] ? $used($bx,$by) : 0.0) + $area}]
+}
+set capacity [expr {$bin_fill * double($bin_size) * $bin_size}]
+expr {srand(1)}
+set spread_insts [lsort -command {apply {{a b} {
+  expr {[[$a getMaster] getWidth] < [[$b getMaster] getWidth] ? 1 : -1}
+}}} $new_insts]
+foreach inst $spread_insts {
   lassign $pos($inst) x y
   set master [$inst getMaster]
-  $inst setLocation [expr {int($x) - [$master getWidth] / 2}] [expr {int($y) - [$master getHeight] / 2}]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  set cx [expr {int(($x - [$core xMin]) / $bin_size)}]
+  set cy [expr {int(($y - [$core yMin]) / $bin_size)}]
+  set found 0
+  for {set ring 0} {$ring < 60 && !$found} {incr ring} {
+    for {set i [expr {$cx - $ring}]} {$i <= $cx + $ring && !$found} {incr i} {
+      for {set j [expr {$cy - $ring}]} {$j <= $cy + $ring && !$found} {incr j} {
+        if {max(abs($i - $cx), abs($j - $cy)) != $ring || $i < 0 || $j < 0 || $i >= $bins_x || $j >= $bins_y} {
+          continue
+        }
+        if {[info exists blocked($i,$j)]} {
+          continue
+        }
+        set fill [expr {[info exists used($i,$j)] ? $used($i,$j) : 0.0}]
+        if {$fill + $area <= $capacity} {
+          set used($i,$j) [expr {$fill + $area}]
+          set found 1
+          set x [expr {[$core xMin] + $i * $bin_size + ($bin_size - [$master getWidth]) * rand()}]
+          set y [expr {[$core yMin] + $j * $bin_size + ($bin_size - [$master getHeight]) * rand()}]
+        }
+      }
+    }
+  }
+  if {!$found} {
+    fail "no bin below [expr {int(100 * $bin_fill)}]% fill within 60 bins of [$inst getName]"
+  }
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
 }
 

@@ -20,31 +20,46 @@ read_constraints
 set block    [ord::get_db_block]
 set tie_cell sky130_fd_sc_hd__conb_1
 
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.25
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.00
-tee -variable route_log "global_route -congestion_iterations 50 -verbose \
-  -congestion_report_file $pnr_dir/congestion_eco1_$mode.rpt"
-if {![regexp {Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow]} {
-  fail "no overflow total in the global route log"
+# In func the repairs work on global routes. The test modes' hold passes
+# work on placement parasitics, as the clock tree stage's do: their paths are
+# short, and a global route of the whole block takes most of a session.
+set func [expr {$mode eq "aizawl_msd_func"}]
+proc estimate {} {
+  if {$::func} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
 }
-puts "ECO 1 global route in $mode: overflow $overflow"
-if {$overflow > 0} {
-  fail "global route overflows by $overflow"
+if {$func} {
+  set_global_routing_layer_adjustment met1 0.45
+  set_global_routing_layer_adjustment met2 0.25
+  set_global_routing_layer_adjustment met3 0.10
+  set_global_routing_layer_adjustment met4 0.00
+  tee -variable route_log "global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $pnr_dir/congestion_eco1_$mode.rpt"
+  if {![regexp {Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log -> overflow]} {
+    fail "no overflow total in the global route log"
+  }
+  puts "ECO 1 global route in $mode: overflow $overflow"
+  if {$overflow > 0} {
+    fail "global route overflows by $overflow"
+  }
 }
-estimate_parasitics -global_routing
+estimate
 
 proc slacks {label} {
   set ss [sta::find_scene ss]
   set ff [sta::find_scene ff]
-  puts [format "ECO 1 %s in %s on global routes: setup WNS %.3f ns TNS %.2f ns at ss, hold WNS %.3f ns at ff" \
+  puts [format "ECO 1 %s in %s: setup WNS %.3f ns TNS %.2f ns at ss, hold WNS %.3f ns at ff" \
     $label $::mode [sta::time_sta_ui [sta::worst_slack_scene $ss max]] \
     [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $ss max]] \
     [sta::time_sta_ui [sta::worst_slack_scene $ff min]]]
 }
 slacks "before repair"
-global_route -start_incremental
+if {$func} {
+  global_route -start_incremental
+}
 
 set locked {}
 array set cell_before {}
@@ -86,9 +101,11 @@ foreach inst [$block getInsts] {
     incr added
   }
 }
-global_route -end_incremental -congestion_report_file $pnr_dir/congestion_eco1_${mode}_end.rpt
+if {$func} {
+  global_route -end_incremental -congestion_report_file $pnr_dir/congestion_eco1_${mode}_end.rpt
+}
 puts "ECO 1 repair in $mode: $added cells added, $resized resized"
-estimate_parasitics -global_routing
+estimate
 slacks "after repair"
 
 # Nets of added and resized cells are rerouted whole by the route stage
