@@ -281,7 +281,14 @@ through two-stage synchronizers. The write side writes a record only when it
 sees at least two free entries, so one entry is always left for a marker. A
 marker that finds no free entry waits in a holding register, and records that
 arrive while it waits are dropped. A second marker that arrives while one
-waits is dropped. Every dropped record or marker is counted in RD_DROPS.
+waits is dropped. Every dropped record or marker is counted in RD_DROPS. From
+release 1.1 (functional ECO 1) so is every record or marker that a reset of
+clk_core flushes from the FIFO unread: the read pointer's Gray copy keeps the
+last read position through the read side's reset until the write side
+holds, and one cycle after the write side first sees the read side not
+ready it adds the entries between that position and its write pointer to
+RD_DROPS; its write pointer clears with its hold, one cycle later than in
+release 1.0.
 
 The FIFO is reset as one unit (section 8).
 
@@ -670,7 +677,10 @@ rst_ring_n      The ring node is reset and its registers return to their default
 
 The FIFO's reset is the OR of both sides' resets, each synchronized into the
 other domain. Both pointers are held at zero while either side is in reset,
-and the read side sees the FIFO empty.
+and the read side sees the FIFO empty. In release 1.1 the read pointer's
+Gray copy is the one exception: it keeps the last read position through a
+read-side reset until the write side holds, so that the write side can
+count the flushed entries (section 4.5).
 
 9 Floorplan
 ===========

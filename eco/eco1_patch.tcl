@@ -65,8 +65,17 @@ proc driver_of {net} {
 # ============================================================================
 
 # The final database carries decaps and fill; the patch's cells need the
-# room, and the final stage fills again.
+# room, and the final stage fills again. remove_fillers leaves the decaps,
+# which the final stage placed as fill, so they are removed by name.
 remove_fillers
+set fill_removed 0
+foreach inst [$block getInsts] {
+  if {[regexp {^sky130_fd_sc_hd__(decap|fill)_[0-9]+$} [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+    incr fill_removed
+  }
+}
+puts "ECO 1: $fill_removed decap and fill cells removed"
 
 # ============================================================================
 # Patch
