@@ -376,3 +376,43 @@ never loads pad_walk, and the search reports it at step 8 after reset. The
 other (tests/cases/table_written_while_idle) inverts table_wdata while
 table_write is low and makes the region table write in every cycle, and the
 table proof reports it at step 1.
+
+8 Functional ECO 1 (release 1.1)
+================================
+
+Release 1.1 is release 1.0's final database with two changes patched in by
+the ECO stages (``eco/``): the merger's release bound follows the open
+regions during a walk (plan 5.11.1), and the event FIFO counts in RD_DROPS
+the entries that a read-side reset flushes (plan 4.5). The RTL and test
+changes are the patches in ``eco/patches``; ``make eco1-src`` applies them to
+a copy of the frozen tree, and every check below runs on that copy.
+
+===============================  ==================================================================
+Check                            What it holds the change to
+===============================  ==================================================================
+Reference model unit tests       The bound never passes an open key: six seeded runs of 40 random
+                                 tracks with scratches that split at the age limit, wrap joins and
+                                 merges compare the bound with every open key at every step; a bound
+                                 that leaves out the older ages fails the check. The counts by age
+                                 equal the open regions by age. A merge takes no tail of a region not
+                                 yet extended (review finding E1), seen failing on a model that takes
+                                 every tail.
+Bench, twelve runs               The patched bench passes all twelve runs of release 1.0's list on the
+                                 ECO's RTL, with the same stream and counters as release 1.0.
+                                 table_fill drops 480 regions and backpressure 34, as in release 1.0.
+Bench, release_in_walk           An old region closes at the start of a walk and 200 younger regions
+                                 close behind it in the same walk. Release 1.1 drops none and sends all
+                                 201 in key order. Release 1.0's bench run on this case fails: 177
+                                 regions are dropped. The sign-off command takes it as an extra bench
+                                 (the bench holds twelve runs at most), which counts for coverage and
+                                 mutants; ``make eco1-bench`` runs it with the twelve.
+FIFO one-side resets             Section 5: RD_DROPS rises by exactly the records not taken plus those
+                                 taken and flushed; a FIFO that does not count them fails.
+===============================  ==================================================================
+
+The generator's check of release_in_walk also runs the model with release
+1.0's bound and requires that it overflows the window there, so the case
+cannot pass under the old rule. table_fill's 480 drops are the same with an
+exact bound in the model: eight regions whose keys precede those of the 496
+regions that close first stay open until the end of the walk, and the key
+order holds all 496 behind them in a window of 24 entries.

@@ -417,73 +417,27 @@ for {set round 0} {$round < 12} {incr round} {
     }
   }
 }
-# The positions are then spread: on a grid of 20 um bins, each new cell
-# takes the nearest bin, in rings around its position, whose cells would
-# still fill at most 65% of it. Placed at their positions and legalized
-# alone, the new cells filled every gap around the merger, 40 um bins were
-# 96 to 99% full, and global routing overflowed there.
-set bin_size [expr {20 * [$block getDbUnitsPerMicron]}]
-set bin_fill 0.65
-set core [$block getCoreArea]
-set bins_x [expr {([$core xMax] - [$core xMin]) / $bin_size}]
-set bins_y [expr {([$core yMax] - [$core yMin]) / $bin_size}]
-array set used {}
-array set blocked {}
-foreach inst [$block getInsts] {
-  if {[info exists is_new($inst)] || ![$inst isPlaced]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set bx [expr {([$box xMin] - [$core xMin]) / $bin_size}]
-  set by [expr {([$box yMin] - [$core yMin]) / $bin_size}]
-  if {[[$inst getMaster] isBlock]} {
-    set x1 [expr {([$box xMax] - [$core xMin]) / $bin_size}]
-    set y1 [expr {([$box yMax] - [$core yMin]) / $bin_size}]
-    for {set i [expr {$bx - 1}]} {$i <= $x1 + 1} {incr i} {
-      for {set j [expr {$by - 1}]} {$j <= $y1 + 1} {incr j} {
-        set blocked($i,$j) 1
-      }
-    }
-    continue
-  }
-  set area [expr {double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
-  set used($bx,$by) [expr {([info exists used($bx,$by)] ? $used($bx,$by) : 0.0) + $area}]
-}
-set capacity [expr {$bin_fill * double($bin_size) * $bin_size}]
-expr {srand(1)}
-set spread_insts [lsort -command {apply {{a b} {
-  expr {[[$a getMaster] getWidth] < [[$b getMaster] getWidth] ? 1 : -1}
-}}} $new_insts]
-foreach inst $spread_insts {
+# The global placer then places the new cells alone, from those positions,
+# around the placed cells, which are locked. Placed at their positions and
+# legalized alone, the new cells filled every gap around the merger (40 um
+# bins 96 to 99% full); spread by hand to bins of at most 65% fill they
+# took 4.0 m of wire in 10,171 nets, and global routing overflowed by
+# 309,613 around the merger.
+foreach inst $new_insts {
   lassign $pos($inst) x y
   set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight]}]
-  set cx [expr {int(($x - [$core xMin]) / $bin_size)}]
-  set cy [expr {int(($y - [$core yMin]) / $bin_size)}]
-  set found 0
-  for {set ring 0} {$ring < 60 && !$found} {incr ring} {
-    for {set i [expr {$cx - $ring}]} {$i <= $cx + $ring && !$found} {incr i} {
-      for {set j [expr {$cy - $ring}]} {$j <= $cy + $ring && !$found} {incr j} {
-        if {max(abs($i - $cx), abs($j - $cy)) != $ring || $i < 0 || $j < 0 || $i >= $bins_x || $j >= $bins_y} {
-          continue
-        }
-        if {[info exists blocked($i,$j)]} {
-          continue
-        }
-        set fill [expr {[info exists used($i,$j)] ? $used($i,$j) : 0.0}]
-        if {$fill + $area <= $capacity} {
-          set used($i,$j) [expr {$fill + $area}]
-          set found 1
-          set x [expr {[$core xMin] + $i * $bin_size + ($bin_size - [$master getWidth]) * rand()}]
-          set y [expr {[$core yMin] + $j * $bin_size + ($bin_size - [$master getHeight]) * rand()}]
-        }
-      }
-    }
+  $inst setLocation [expr {int($x) - [$master getWidth] / 2}] [expr {int($y) - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+set locked_old {}
+foreach inst [$block getInsts] {
+  if {![info exists is_new($inst)] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked_old $inst
   }
-  if {!$found} {
-    fail "no bin below [expr {int(100 * $bin_fill)}]% fill within 60 bins of [$inst getName]"
-  }
-  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+}
+global_placement -skip_initial_place -density 0.6
+foreach inst $locked_old {
   $inst setPlacementStatus PLACED
 }
 
@@ -510,7 +464,7 @@ foreach inst $new_insts {
   lassign [xy_of $inst] x1 y1
   set spread [expr {max($spread, abs($x1 - $x0) + abs($y1 - $y0))}]
 }
-puts [format "ECO 1 placement: largest move by the legalizer %.1f um" [um $spread]]
+puts [format "ECO 1 placement: largest move from a start position %.1f um" [um $spread]]
 
 # ============================================================================
 # Clock
@@ -788,6 +742,18 @@ close $channel
 set channel [open $pnr_dir/eco1_replaced.txt w]
 puts $channel [join $notes "\n"]
 close $channel
+
+# Every signal net is routed again. Release 1.0's wires left 5 to 9 tracks
+# per global-route cell around the merger, and a global route of the new
+# nets alone among them overflowed by 309,613 there.
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+}
+puts "ECO 1: wires of $unrouted nets removed; the route stage routes every net"
 
 global_connect
 write_db $pnr_dir/eco1_1_patch.odb
