@@ -20,6 +20,9 @@ ECO_START    := build/pnr/6_final.odb
 ECO_SCRIPTS  := eco/eco1_patch.tcl eco/eco1_repair.tcl eco/eco1_route.tcl eco/cone.py $(FLOW_TCL)
 ECO_ENV       = PNR_DIR=$(ECO_PNR) FLOW_DIR=flow THREADS=$(THREADS)
 
+# The patch stage's global placement repeats only at a fixed thread count
+ECO_PATCH_THREADS ?= 3
+
 .PHONY: eco1-src eco1-bench eco1-synth eco1 eco1-gds eco1-views eco1-clock-reports eco1-netsim \
         eco1-fifo-reset eco1-fifo-reset-case eco1-occ-timed eco1-own-checks eco1-signoff
 
@@ -116,8 +119,8 @@ $(ECO_DIR)/cones/fifo.json: build/synth/aizawl_msd.v $(ECO_SYNTH)/aizawl_msd.v e
 $(ECO_PNR)/eco1_1_patch.odb: $(ECO_START) $(ECO_CONES) eco/eco1_patch.tcl $(FLOW_TCL) sdc/aizawl_msd_func.sdc
 	mkdir -p $(@D)
 	rm -f $(ECO_PNR)/eco1_touched*.txt
-	$(ECO_ENV) ECO_START=$(ECO_START) ECO_PATCHES="$(ECO_CONES)" SDC_FILE=sdc/aizawl_msd_func.sdc \
-	  $(OPENROAD) -log $(ECO_PNR)/eco1_1_patch.log eco/eco1_patch.tcl
+	PNR_DIR=$(ECO_PNR) FLOW_DIR=flow THREADS=$(ECO_PATCH_THREADS) ECO_START=$(ECO_START) ECO_PATCHES="$(ECO_CONES)" \
+	  SDC_FILE=sdc/aizawl_msd_func.sdc $(OPENROAD) -log $(ECO_PNR)/eco1_1_patch.log eco/eco1_patch.tcl
 
 # Repair in function, then a hold pass in each test mode
 $(ECO_PNR)/eco1_2_func.odb: $(ECO_PNR)/eco1_1_patch.odb eco/eco1_repair.tcl

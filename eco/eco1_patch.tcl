@@ -490,18 +490,20 @@ proc split_groups {items limit span} {
                  [split_groups [lrange $sorted $half end] $limit $span]]
 }
 
-# The new registers get spines and leaves of their own below the existing
-# branches: leaves of at most 20 registers within 250 um (clkinv_8, as the
-# tree's own), spines of at most 8 leaves (clkinv_16, with the trunk rule)
-# placed within 60 um of the branch inverter that feeds them, so that a
-# branch takes only a clkinv_16's input and a short wire (about 35 ps at
-# ss). Each spine goes to the branch whose latest sink, timed here on
-# placement parasitics, is earliest with it, and a branch takes at most six
-# spines. First trials on placement parasitics, against 3.134 ns for the
-# tree's latest sink before the patch: all 64 new leaves on the nine
-# nearest spines, 3.264 ns; eight new spines at their leaves' centres fed
-# from the branches, 3.207 ns; leaves spread over the spines by their
-# sinks' arrivals, 3.235 ns.
+# The new registers hang on new leaves of at most 20 registers within
+# 250 um (clkinv_8, as the tree's own). Each leaf joins the nearest existing
+# spine within 400 um that has taken fewer than two new leaves, has fewer
+# than 16 in all, and whose latest sink, timed here on placement parasitics,
+# stays at or below 3.08 ns with 40 ps for each new leaf. Leaves that no
+# spine takes get new spines (clkinv_16, with the trunk rule) of at most 8
+# leaves, within 60 um of the branch inverter whose latest sink stays
+# earliest. Trials on placement parasitics, against 3.134 ns for the tree's
+# latest sink before the patch: with the new cells at their connections'
+# centres, all 64 leaves on the nine nearest spines gave 3.264 ns, eight new
+# spines at the leaves' centres 3.207 ns, leaves spread over spines by their
+# arrivals 3.235 ns; with the new cells placed by the global placer, new
+# spines beside the branches gave 3.294 ns, new spines at their leaves'
+# centres 3.509 ns, and this rule 3.185 ns.
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
@@ -539,7 +541,10 @@ set branches [tree_nodes clk_core_branch_*_out]
 set trunk_rule [[$block findNet clk_core_spine_0_out] getNonDefaultRule]
 set spine_leaves 8
 set spine_step   0.035
-set spine_offset 60.0
+set spine_offset [expr {[info exists ::env(ECO_SPINE_OFFSET)] ? $::env(ECO_SPINE_OFFSET) : 60.0}]
+set clock_mode   [expr {[info exists ::env(ECO_CLOCK_MODE)] ? $::env(ECO_CLOCK_MODE) : "spines"}]
+set spine_reach  400.0
+set late_limit   3.08
 
 proc next_free {prefix} {
   set index 0
@@ -634,7 +639,49 @@ foreach branch $branches {
 set new_leaves {}
 set leaf_count 0
 set spine_count_new 0
-foreach spine_group [split_groups $leaf_items $spine_leaves 0] {
+# Leaves first join existing spines within reach that have room (no more
+# than two new leaves each, and 16 leaves in all), nearest first; the rest
+# get new spines.
+set spine_nodes [tree_nodes clk_core_spine_*_out]
+array set spine_added {}
+set rest {}
+foreach leaf_item $leaf_items {
+  lassign $leaf_item lx ly group
+  set best ""
+  set best_distance 1e18
+  if {$clock_mode eq "spines"} {
+    foreach spine $spine_nodes {
+      lassign $spine sx sy net worst count
+      set name [$net getName]
+      set added [expr {[info exists spine_added($name)] ? $spine_added($name) : 0}]
+      set distance [expr {abs($sx - $lx) + abs($sy - $ly)}]
+      if {$added >= 2 || $count + $added >= 16 || $distance > $spine_reach || $worst + 0.04 * ($added + 1) > $late_limit} {
+        continue
+      }
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $net
+      }
+    }
+  }
+  if {$best eq ""} {
+    lappend rest $leaf_item
+    continue
+  }
+  incr spine_added([$best getName])
+  set leaf [add_clock_inverter clk_core_leaf_[next_free clk_core_leaf] $leaf_name $best [list $lx $ly]]
+  set leaf_net [[$leaf findITerm Y] getNet]
+  foreach item $group {
+    [lindex $item 2] connect $leaf_net
+  }
+  lappend new_leaves $leaf
+  lappend touched_names [$best getName]
+  incr leaf_count
+  note [format "New leaf %s: %d registers at (%.1f, %.1f), fed from %s at %.0f um" [$leaf getName] [llength $group] $lx $ly [$best getName] $best_distance]
+}
+set leaf_items $rest
+
+foreach spine_group [expr {[llength $leaf_items] ? [split_groups $leaf_items $spine_leaves 0] : {}}] {
   lassign [centre_of $spine_group] cx cy
   set best ""
   set best_late 1e18
