@@ -139,8 +139,23 @@ $(ECO_PNR)/eco1_5_route.odb: $(ECO_PNR)/eco1_4_capture.odb eco/eco1_route.tcl
 	PNR_DIR=$(ECO_PNR) FLOW_DIR=flow THREADS=$(ROUTE_THREADS) ECO_FROM=eco1_4_capture ECO_TO=eco1_5_route \
 	  SDC_FILE=sdc/aizawl_msd_func.sdc $(OPENROAD) -log $(ECO_PNR)/eco1_5_route.log eco/eco1_route.tcl
 
-$(ECO_PNR)/6_final.odb: $(ECO_PNR)/eco1_5_route.odb flow/final.tcl
-	PNR_DIR=$(ECO_PNR) THREADS=$(THREADS) FINAL_FROM=eco1_5_route $(OPENROAD) -log $(ECO_PNR)/6_final.log flow/final.tcl
+# Release 1.0's ECO stage then repairs the routed database on its own
+# extraction, as it did release 1.0's (flow/eco.tcl, which reads the route
+# stage's database and markers under their release 1.0 names)
+$(ECO_PNR)/5_3_eco.odb: $(ECO_PNR)/eco1_5_route.odb flow/eco.tcl flow/extract.tcl
+	cp $(ECO_PNR)/eco1_5_route.odb $(ECO_PNR)/5_2_route.odb
+	cp $(ECO_PNR)/eco1_route_drc.rpt $(ECO_PNR)/5_2_route_drc.rpt
+	for corner in ss ff; do \
+	  PNR_DIR=$(ECO_PNR) THREADS=$(THREADS) EXTRACT_STAGE=5_2_route EXTRACT_CORNER=$$corner \
+	    $(OPENROAD) -log $(ECO_PNR)/5_2_route_extract_$$corner.log flow/extract.tcl || exit 1; \
+	done
+	rm -f $(ECO_PNR)/eco_no_access.txt
+	PNR_DIR=$(ECO_PNR) SDC_FILE=sdc/aizawl_msd_func.sdc THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(ECO_PNR)/5_3_eco.log flow/eco.tcl || \
+	  { test -s $(ECO_PNR)/eco_no_access.txt && \
+	    PNR_DIR=$(ECO_PNR) SDC_FILE=sdc/aizawl_msd_func.sdc THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(ECO_PNR)/5_3_eco_again.log flow/eco.tcl; }
+
+$(ECO_PNR)/6_final.odb: $(ECO_PNR)/5_3_eco.odb flow/final.tcl
+	PNR_DIR=$(ECO_PNR) THREADS=$(THREADS) FINAL_FROM=5_3_eco $(OPENROAD) -log $(ECO_PNR)/6_final.log flow/final.tcl
 
 $(ECO_PNR)/6_final.gds: $(ECO_PNR)/6_final.odb flow/stream_gds.py
 	klayout -zz -r flow/stream_gds.py -rd routed_def=$(ECO_PNR)/6_final.def -rd out=$@ \
