@@ -17,6 +17,49 @@ west and east edges, the logic between them, met4 and met5 supplies over
 all. runs/final-placement.png colors the cells of the same database by
 unit, with a legend.
 
+## Release 1.1 (functional ECO 1)
+
+Release 1.1 is release 1.0's final database with two functional changes
+patched in by a scripted ECO (`eco/`, runs/10-eco1.rst): the merger's
+release bound now follows the open regions while a walk runs (plan
+5.11.1), and RD_DROPS counts the FIFO entries that a read-side reset
+flushes (plan 4.5). The frozen tree (`rtl/`, `tb/`, `tests/`) stays
+release 1.0's, and `make signoff` builds release 1.0 and then the ECO.
+
+**Release 1.1 is not signed off.** Its RTL and tests pass on the patched
+tree, and its database is patched, repaired and globally routed without
+overflow, but detailed routing of the whole block was still converging at
+this commit (runs/10-eco1.rst, section 6), so its final database, GDS,
+views, sign-off and own checks on the layout have not been made. The
+figures below come from run 10 on commit `58465ac` (the ECO's configuration
+run with `--only`, and the own targets named); layout rows for release 1.1
+are marked as not yet measured. Release 1.0 was rebuilt from a clean
+checkout by `make gds views` at that commit: SIGNOFF PASS with 28 checks,
+every figure equal to run 9's, runs/signoff.csv unchanged, and every own
+check passed.
+
+Two changes from the plan as asked: the ECO reroutes every signal net,
+since the new nets alone overflowed global routing among release 1.0's
+wires by 309,613 around the merger; and table_fill still drops 480 regions
+in release 1.1, since eight regions with older keys stay open to the end of
+its walk and the key order holds the rest in the 24-entry window (an exact
+bound in the reference model drops the same 480). The case that release
+1.1's bound is for, release_in_walk, drops none (release 1.0: 177 of 201).
+
+| Target | Limit | Release 1.0 (run 9, rebuilt) | Release 1.1 (run 10) | Source |
+|---|---|---|---|---|
+| Bench, twelve runs | all pass | 12 of 12 | 12 of 12 (signoff bench, 18 of 18 items) | signoff bench |
+| release_in_walk (regions behind an old region) | no region dropped | fails, 177 of 201 dropped | passes, none dropped | make eco1-bench |
+| table_fill region drops | none (the ECO's target) | 480 | 480, the key order's own count (see above) | bench figure |
+| Line / branch coverage | 90% / 90% | 100% / 99.3% | 100% / 99.3% | signoff coverage |
+| Mutants caught, all / control | 85% / 70% | 30 of 30 / 18 of 20 | 30 of 30 / 19 of 20 | signoff mutants |
+| Track pair cycles | at most 2,100 | 2,076 | 2,076 | workload run |
+| Event FIFO one-side resets | every offered record counted once | 2,560 of 2,560 (flushed records not in RD_DROPS) | 2,560 of 2,560, flushed records counted | make fifo-reset, make eco1-fifo-reset |
+| Sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks | not yet run | signoff run |
+| Setup / hold WNS | at least 0 | +0.078 / +0.034 ns | not yet measured (global-route estimate after repair: -0.555 ns setup) | signoff slack |
+| Insertion delay at ss, clk_core | at most 3.2 ns | 3.115 ns | not yet measured (3.185 ns on placement parasitics, 3.134 before the patch) | make clock-reports |
+| Global route overflow | none | none | none | ECO repair stage |
+
 ## Release 1.0
 
 This is release 1.0 of the block. Its figures come from run 9
@@ -72,12 +115,26 @@ Every row of signoff/pending is listed below with its reason.
 
 | Row | Reason |
 |---|---|
-| window_release_bound | Review case S5 is open: the release bound is not raised during a walk, and table_fill drops 480 regions behind older open regions. |
+| eco1_signoff | Release 1.1 is not signed off: its detailed routing had not converged at this commit, so its final database, GDS, views, sign-off and own checks on the layout are not made (runs/10-eco1.rst, section 6). |
+| window_release_bound | Release 1.0 does not raise the release bound during a walk (release_in_walk: 177 of 201 regions dropped); release 1.1 does (none dropped). table_fill drops 480 in both, as many as an exact bound does in the reference model: eight regions with older keys stay open to the end of its walk. Review findings E8 (a full window drops the region the others wait for) and E9 (a region joined across the index on one track holds that track's singles for a walk) stay open. |
 | merge_limit | More than eight merges in one walk are refused and counted in JOIN_LIMITS. |
-| mutant_survivors | Survivor 111 (pad_walk loaded in every idle cycle) is proved equal by `make mutant-proofs` at every other merger output and, with each copy's region table and a model of the SRAM inside the check, at the table words. The insert word and key toward the sort window are compared only with insert_valid, and that the window reads them only then rests on reading the RTL; a proof with the window at depth 24 did not finish in 20 minutes. Survivor 108 is proved equal; the sign-off's mutant check counts both as equivalent. |
-| fifo_read_reset_drops | After a read-side reset, the two or three records taken before the write side sees it are flushed and counted in RD_RECORDS, not in RD_DROPS. |
+| mutant_survivors | Survivor 111 (pad_walk loaded in every idle cycle) is proved equal by `make mutant-proofs` at every other merger output and, with each copy's region table and a model of the SRAM inside the check, at the table words. The insert word and key toward the sort window are compared only with insert_valid, and that the window reads them only then rests on reading the RTL; a proof with the window at depth 24 did not finish in 20 minutes. Survivor 108 is proved equal; the sign-off's mutant check counts both as equivalent. Release 1.1's draw leaves survivor 110 (walk_start stuck at 1 where pad_walk is loaded), the same change to pad_walk, not yet proved for the ECO's merger. |
+| fifo_read_reset_drops | Release 1.0 only: after a read-side reset, the two or three records taken before the write side sees it are flushed and counted in RD_RECORDS, not in RD_DROPS. Release 1.1 counts every flushed entry (FIFO reset runs 2,560 of 2,560 with the count checked); flushed markers are counted but no run exercises them. |
 
 Weaknesses found and not mended, outside the pending rows:
+
+- Release 1.1's ECO does not route incrementally: the patch's 10,171 new
+  nets routed among release 1.0's wires overflowed global routing by
+  309,613 around the merger, so every signal net is routed again. Its 702
+  new registers are not scan registers and are on no chain, and the 63
+  registers it removes shorten the clk_core chains.
+- The sort window's 1,449 registers stay exempt from the rtl check's
+  register pairing ([[retimed]]) in both releases: synthesis widens its
+  two entry arrays into eight-entry words and renames every bit, and the
+  ECO keeps release 1.0's window cells. Release 1.1's new arrays are
+  flattened the same way (age_bucket[0] to age_bucket[479]); whether the
+  rtl check pairs them is not yet known, since the ECO's layout is not
+  finished.
 
 - The global route stage's repair after antenna repair does not converge:
   each full reroute gives other nets new antenna diodes (95 pins over the
@@ -127,7 +184,9 @@ The test command, which CI runs, is:
 It runs the model's unit tests, checks the committed cases against their
 generator, runs the clock controller simulation and the event FIFO's
 one-side reset runs (with their broken copies), runs `signoff` on lock,
-design, bench, coverage and mutants, synthesizes, runs the flow through
+design, bench, coverage and mutants, applies the ECO's patches to a copy
+of the tree and runs `signoff` on its lock, design and bench, its bench with
+release_in_walk and its FIFO reset runs, synthesizes, runs the flow through
 placement with scan, runs `signoff --early` on the placed database and
 holds it to the floorplan and scan targets. Other targets:
 
@@ -145,7 +204,9 @@ holds it to the floorplan and scan targets. Other targets:
 | `make clock-reports` | insertion delay and skew of every tree in every mode at ss and ff |
 | `make occ-timed` | clock controllers on RTL and on the routed netlist with SDF at ss and ff |
 | `make own-checks` | floorplan check, netlist simulations, clock reports, view reports, FIFO resets, timed controllers, mutant proofs, and their bad cases |
-| `make signoff` | every result from the committed files, the sign-off command with `--record`, and the own checks |
+| `make eco1-src`, `make eco1-bench`, `make eco1-fifo-reset` | release 1.1: the patched copy of the tree, its bench with release_in_walk, its FIFO reset runs |
+| `make eco1-gds`, `make eco1-views`, `make eco1-own-checks` | release 1.1: the ECO stages on release 1.0's final database, its views, its own checks |
+| `make signoff` | every result from the committed files: release 1.0 with the sign-off command (`--record`) and the own checks, then the ECO with its sign-off and own checks |
 
 The build folder takes about 6 GB with a sign-off run; a full `make
 signoff` takes about four hours at the pinned thread counts (four, and
@@ -156,12 +217,13 @@ eight for detailed routing and the ECO stage).
 | Folder | Holds |
 |---|---|
 | doc/ | specification (plan.rst), interface, integration notes, verification, review table |
-| rtl/ | SystemVerilog RTL, one module per file |
+| rtl/ | SystemVerilog RTL of release 1.0, one module per file (frozen) |
+| eco/ | functional ECO 1: RTL and test patches, the netlist patch script, the ECO stages and their make rules |
 | tb/ | top-level testbench |
 | model/ | reference model, its tests and the case generator |
 | tests/ | generated bench cases, clock controller, FIFO, formal and netlist benches, bad-input cases |
 | sdc/ | constraints for func, shift and capture, and the flow's |
 | flow/ | synthesis settings and the OpenROAD stages |
 | scripts/ | CI steps, floorplan check, clock reports, views, cell count, layout pictures |
-| signoff/ | sign-off configuration, the locked limits and the pending rows |
+| signoff/ | sign-off configurations of release 1.0 and of ECO 1, the locked limits and the pending rows |
 | runs/ | run table and run records |
