@@ -1,13 +1,11 @@
 # ----------------------------------------------------------------------------
-# eco1_route.tcl  Functional ECO 1: incremental routing of the patched and
-#                 repaired database
+# eco1_route.tcl  Functional ECO 1: routing of the patched and repaired
+#                 database
 # ----------------------------------------------------------------------------
 
-# Release 1.0's wires stay where their nets are unchanged. The nets that the
-# patch and the repairs touched (their lists in eco1_touched*.txt) are
-# rerouted whole, new nets are routed, and, as in release 1.0's ECO stage,
-# the trunk-rule clock nets are routed afresh, since a second router session
-# broke such nets that it read back.
+# Every signal net of the patched database is routed: a global route of the
+# new nets alone among release 1.0's wires overflowed around the merger
+# (run 10), so the patch stage removes all signal wires.
 source $::env(FLOW_DIR)/common.tcl
 
 read_libraries
@@ -23,44 +21,31 @@ set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.00
 global_route -congestion_iterations 50 -congestion_report_file $pnr_dir/congestion_eco1_route.rpt
-global_route -start_incremental
 
-array set touched {}
-foreach list [glob $pnr_dir/eco1_touched*.txt] {
-  set channel [open $list]
-  foreach name [split [read $channel] "\n"] {
-    if {$name ne ""} {
-      set touched($name) 1
-    }
-  }
-  close $channel
-}
-set rerouted 0
-set trunk 0
+# The patch stage removed every signal wire, so every net is routed here.
+# In run 10 the first antenna repair after the detailed route (0
+# violations after 77 minutes) stopped on signal 11 and took the route with
+# it. The cause was not found; that session had wrapped a no-op incremental
+# global route around the wire removal, the one difference from release
+# 1.0's route stage, which runs the same antenna rounds, so it is left out,
+# and the route is saved before the antenna rounds.
+set wired 0
 foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  if {[info exists touched([$net getName])]} {
-    odb::dbWire_destroy $wire
-    incr rerouted
-  } elseif {[$net getNonDefaultRule] ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr trunk
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    incr wired
   }
 }
-puts "ECO 1 route: $rerouted touched nets and $trunk trunk-rule nets rerouted"
-global_route -end_incremental -congestion_report_file $pnr_dir/congestion_eco1_route_end.rpt
+if {$wired > 0} {
+  fail "$wired signal nets still have wires; the patch stage removes them all"
+}
 
 set route_args [list \
   -output_drc  $pnr_dir/eco1_route_drc.rpt \
   -output_maze $pnr_dir/eco1_maze.log \
   -verbose     1]
 detailed_route {*}$route_args
+write_db $pnr_dir/eco1_5_route_drt.odb
+puts "Saved $pnr_dir/eco1_5_route_drt.odb"
 
 set rounds 0
 while {[check_antennas] && $rounds < 3} {

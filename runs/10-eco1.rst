@@ -157,13 +157,23 @@ holds all 496 behind them in the 24-entry window.
 ==============================
 
 The patch, the repairs in func, shift and capture, and the global route of
-the whole block (no overflow) are done; detailed routing of the whole block
-was still converging when this record was written (320 violations after its sixth pass at 21:27). The ECO's
-database has therefore not reached release 1.0's ECO stage, the final
-stage, GDS, views or sign-off, and release 1.1 is not signed off. What
-remains, in order: ``make eco1-gds`` (detailed route, extraction and
-``flow/eco.tcl``, final, GDS), ``signoff run signoff/aizawl_msd_eco1.toml``,
-and ``make eco1-own-checks``. Open questions for that run:
+the whole block (no overflow) are done. Detailed routing of the whole block
+converged to 0 violations after 77 minutes (8 threads; 4,617 after the
+first pass, 320 after the sixth), and the first antenna repair that
+followed (221 antenna violations, 178 nets) stopped the session on signal
+11 before the database was saved. The route stage now saves the route
+before its antenna rounds and no longer wraps an incremental global route
+around the wire removal (the one difference from release 1.0's route
+stage, whose antenna rounds are the same); the cause of the crash was not
+found.
+
+So the ECO's database has not reached the routed state, release 1.0's ECO
+stage, the final stage, GDS, views or sign-off, and release 1.1 is not
+signed off. What remains, in order: ``make eco1-gds`` (from the capture
+hold pass's saved database: detailed route, antenna rounds, extraction and
+``flow/eco.tcl``, final, GDS), ``signoff run
+signoff/aizawl_msd_eco1.toml``, and ``make eco1-own-checks``. Open
+questions for that run:
 
 - Setup: the repair on global routes left -0.555 ns on the estimate;
   ``flow/eco.tcl`` repairs on extraction.

@@ -11,8 +11,8 @@ gives the stage each reached and its figures; timing is at ss_100C_1v60 in
 func, with ideal clocks before a clock tree, and hold at ff_n40C_1v95 (runs 6
 to 9: the worst hold of any mode and corner, from sign-off's extraction). A dash
 means the stage was not reached. Run 10 (functional ECO 1 on run 9's
-database) had not finished detailed routing when its record was written;
-its starred figures are estimates on global routes after the func repair
+database) reached 0 violations in detailed routing, and the antenna repair
+after it stopped on signal 11 before the route was saved; its starred figures are estimates on global routes after the func repair
 (hold at ff in func).
 
 ===  ========================  ================  =========  ========  ==========  ========  =====  ==============
@@ -27,5 +27,5 @@ Run  Record                    Stage reached     WNS (ns)   TNS (ns)  Hold (ns) 
 7    07-whole-trunks           ECO, GDS          -0.391     -1.08     +0.053      0         0      0.537 mm2
 8    08-constant-nets          sign-off          +0.043     0.00      +0.038      0         0      0.518 mm2
 9    09-late-sinks             sign-off          +0.078     0.00      +0.034      0         0      0.518 mm2
-10   10-eco1                   detailed route    -0.555 *   -79.57 *  +0.098 *    0         --     --
+10   10-eco1                   global route      -0.555 *   -79.57 *  +0.098 *    0         --     --
 ===  ========================  ================  =========  ========  ==========  ========  =====  ==============

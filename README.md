@@ -28,11 +28,13 @@ release 1.0's, and `make signoff` builds release 1.0 and then the ECO.
 
 **Release 1.1 is not signed off.** Its RTL and tests pass on the patched
 tree, and its database is patched, repaired and globally routed without
-overflow, but detailed routing of the whole block was still converging at
-this commit (runs/10-eco1.rst, section 6), so its final database, GDS,
-views, sign-off and own checks on the layout have not been made. The
-figures below come from run 10 on commit `58465ac` (the ECO's configuration
-run with `--only`, and the own targets named); layout rows for release 1.1
+overflow. Detailed routing of the whole block reached 0 violations, but the
+antenna repair after it stopped on signal 11 before the route was saved
+(runs/10-eco1.rst, section 6), so its final database, GDS, views, sign-off
+and own checks on the layout have not been made. The
+figures below come from run 10, at commits `ac4d009` to `58465ac`, whose
+patches and RTL are the same (the ECO's configuration run with `--only`,
+and the own targets named); layout rows for release 1.1
 are marked as not yet measured. Release 1.0 was rebuilt from a clean
 checkout by `make gds views` at that commit: SIGNOFF PASS with 28 checks,
 every figure equal to run 9's, runs/signoff.csv unchanged, and every own
@@ -115,7 +117,7 @@ Every row of signoff/pending is listed below with its reason.
 
 | Row | Reason |
 |---|---|
-| eco1_signoff | Release 1.1 is not signed off: its detailed routing had not converged at this commit, so its final database, GDS, views, sign-off and own checks on the layout are not made (runs/10-eco1.rst, section 6). |
+| eco1_signoff | Release 1.1 is not signed off: the antenna repair after its detailed route (0 violations) stopped on signal 11 before the route was saved, so its final database, GDS, views, sign-off and own checks on the layout are not made (runs/10-eco1.rst, section 6). |
 | window_release_bound | Release 1.0 does not raise the release bound during a walk (release_in_walk: 177 of 201 regions dropped); release 1.1 does (none dropped). table_fill drops 480 in both, as many as an exact bound does in the reference model: eight regions with older keys stay open to the end of its walk. Review findings E8 (a full window drops the region the others wait for) and E9 (a region joined across the index on one track holds that track's singles for a walk) stay open. |
 | merge_limit | More than eight merges in one walk are refused and counted in JOIN_LIMITS. |
 | mutant_survivors | Survivor 111 (pad_walk loaded in every idle cycle) is proved equal by `make mutant-proofs` at every other merger output and, with each copy's region table and a model of the SRAM inside the check, at the table words. The insert word and key toward the sort window are compared only with insert_valid, and that the window reads them only then rests on reading the RTL; a proof with the window at depth 24 did not finish in 20 minutes. Survivor 108 is proved equal; the sign-off's mutant check counts both as equivalent. Release 1.1's draw leaves survivor 110 (walk_start stuck at 1 where pad_walk is loaded), the same change to pad_walk, not yet proved for the ECO's merger. |
