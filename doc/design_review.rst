@@ -166,8 +166,8 @@ numbered S1 to S6. Section 3 lists the review of the release bound of release
 ===========================================
 
 The change to plan 5.11 was reviewed from the requirements and the changed
-plan alone, before the RTL of functional ECO 1 was written, by one reviewer
-who had not worked on it, with concrete cases on the stream order, splits and
+plan alone, before the RTL of functional ECO 1 was written and apart from
+the design work, with concrete cases on the stream order, splits and
 merges in the cycle the bound moves, resets of each domain, the window full,
 index and track wrap, empty and back-to-back walks, and regions of age 16.
 The reviewed text had two bucket sets (ages 1 and 2) and a bucket sum; it
