@@ -1,7 +1,8 @@
 # ----------------------------------------------------------------------------
 # eco1_patch.tcl  Functional ECO 1, first stage: the netlist patch on release
 #                 1.0's final database, placed in the merger's space, its
-#                 registers on new leaves of the existing clk_core tree
+#                 registers scan flops in the existing chains and on new
+#                 leaves of the existing clk_core tree
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/common.tcl
@@ -89,6 +90,7 @@ set removed_regs {}
 set touched_names {}
 set tie_count    0
 set inv_count    0
+set scan_new     {}
 
 proc pin_net {ref consumer_iterm} {
   global block db
@@ -176,15 +178,26 @@ foreach patch_file $::env(ECO_PATCHES) {
   }
 
   # Cells of the patch
+  set added_registers [dict get $patch added_registers]
   set made 0
   foreach cell [dict get $patch cells] {
     set name [dict get $cell name]
     if {[$block findInst $name] ne "NULL"} {
       fail "patch cell $name is already in the database"
     }
-    set master [$db findMaster [dict get $cell master]]
+    set master_name [dict get $cell master]
+    # A new register is made as its scan twin, as the flow's scan
+    # replacement makes every register but the controllers'
+    if {$name in $added_registers} {
+      if {![regexp {^sky130_fd_sc_hd__df(rtp|xtp|stp|rbp|sbp|xbp)_([0-9]+)$} $master_name -> kind size]} {
+        fail "new register $name ($master_name) has no scan twin"
+      }
+      set master_name sky130_fd_sc_hd__sdf${kind}_$size
+      lappend scan_new $name
+    }
+    set master [$db findMaster $master_name]
     if {$master eq "NULL"} {
-      fail "no master [dict get $cell master]"
+      fail "no master $master_name"
     }
     set inst [odb::dbInst_create $block $master $name]
     lappend new_insts $inst
@@ -747,6 +760,186 @@ puts "ECO 1 reset: [llength $reset_sinks] registers on [array size reset_added] 
 foreach {net count} [array get reset_added] {
   note "Reset net $net: $count new registers"
 }
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# The plan makes every register but the clock controllers' a scan flop, in
+# chains of one domain each. The new registers are scan twins (above); each
+# domain's new registers are cut into as many slices from west to east as
+# the domain has chains, as the flow's stitching cuts the domain, and chain
+# j takes slice j. The slice is ordered nearest first from the chain
+# register nearest its centre and put into the chain just after that
+# register, so every chain keeps its ends, its domain and each synchronizer
+# first stage's place ahead of its second stage. Each new register takes
+# the scan enable net of the nearest scan register.
+source $::env(FLOW_DIR)/scan.tcl
+
+# The next chain element from a net: scan inputs reached through buffers
+# and hold delay cells, and output ports
+proc chain_next {net} {
+  set found {}
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    if {$current in $seen} {
+      continue
+    }
+    lappend seen $current
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend found [list port $bterm]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend found [list register $iterm]
+      } elseif {[regexp {__(buf|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*)_\d+$} [[$inst getMaster] getName]]} {
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Chains of the database, from each scan input port to its scan output
+set chain_lists {}
+for {set index 0} {[$block findBTerm "$scan_in_port\[$index\]"] ne "NULL"} {incr index} {
+  set net [[$block findBTerm "$scan_in_port\[$index\]"] getNet]
+  set members {}
+  while {1} {
+    set next [chain_next $net]
+    set registers [lmap item $next {expr {[lindex $item 0] eq "register" ? [lindex $item 1] : [continue]}}]
+    if {[llength $registers] == 0} {
+      if {[llength $next] != 1 || [[lindex $next 0 1] getName] ne "$scan_out_port\[$index\]"} {
+        fail "chain $index does not end at $scan_out_port\[$index\] after [llength $members] registers"
+      }
+      break
+    }
+    if {[llength $registers] != 1} {
+      fail "chain $index forks after [llength $members] registers"
+    }
+    set inst [[lindex $registers 0] getInst]
+    if {[llength $members] > 4000} {
+      fail "chain $index does not end"
+    }
+    lappend members $inst
+    set net [[$inst findITerm Q] getNet]
+  }
+  set found [clock_domain [lindex $members 0]]
+  if {$found eq {}} {
+    fail "no clock domain for chain $index"
+  }
+  lappend chain_lists [list $index [lindex $found 0] $members]
+}
+
+array set scan_enable_of {}
+set chained_all {}
+foreach chain $chain_lists {
+  foreach inst [lindex $chain 2] {
+    lappend chained_all [concat [xy_of $inst] [list $inst]]
+  }
+}
+proc located {insts} {
+  return [lmap inst $insts {concat [xy_of $inst] [list $inst]}]
+}
+
+# Items are {x y inst}
+proc nearest_of {xy items} {
+  lassign $xy x y
+  set best ""
+  set best_distance 1e18
+  foreach item $items {
+    lassign $item px py inst
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $inst
+    }
+  }
+  return $best
+}
+
+set scan_added 0
+foreach {domain controller chains} $scan_domains {
+  set news {}
+  foreach name $scan_new {
+    set inst [$block findInst $name]
+    set found [clock_domain $inst]
+    if {$found eq {}} {
+      fail "no clock domain for new register $name"
+    }
+    if {[lindex $found 0] eq $domain} {
+      lappend news $inst
+    }
+  }
+  set domain_chains [lmap chain $chain_lists {expr {[lindex $chain 1] eq $domain ? $chain : [continue]}}]
+  if {[llength $domain_chains] != $chains} {
+    fail "domain $domain has [llength $domain_chains] chains in the database, not $chains"
+  }
+  set news [lsort -command compare_x $news]
+  set count [llength $news]
+  for {set slice 0} {$slice < $chains} {incr slice} {
+    set part [lrange $news [expr {$slice * $count / $chains}] [expr {($slice + 1) * $count / $chains - 1}]]
+    if {[llength $part] == 0} {
+      continue
+    }
+    lassign [lindex $domain_chains $slice] index chain_domain members
+    set sx 0.0
+    set sy 0.0
+    foreach inst $part {
+      lassign [xy_of $inst] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set centre [list [expr {$sx / [llength $part]}] [expr {$sy / [llength $part]}]]
+    # The anchor is neither the chain's last register nor a first stage
+    set anchors [lrange $members 0 end-1]
+    set anchors [lmap inst $anchors {expr {[regexp {[./]stage_1\y} [plain_name $inst]] ? [continue] : $inst}}]
+    set anchor [nearest_of $centre [located $anchors]]
+    set after [lindex $members [expr {[lsearch -exact $members $anchor] + 1}]]
+    # Nearest first from the anchor
+    set order {}
+    set at $anchor
+    set left [located $part]
+    while {[llength $left] > 0} {
+      set next [nearest_of [xy_of $at] $left]
+      lappend order $next
+      set left [lmap item $left {expr {[lindex $item 2] eq $next ? [continue] : $item}}]
+      set at $next
+    }
+    # The net that fed the next register's scan input now feeds the slice
+    set scd_after [$after findITerm SCD]
+    set previous [$scd_after getNet]
+    lappend touched_names [$previous getName]
+    foreach inst $order {
+      [$inst findITerm SCD] connect $previous
+      set enable [[[nearest_of [xy_of $inst] $chained_all] findITerm SCE] getNet]
+      [$inst findITerm SCE] connect $enable
+      set scan_enable_of([$enable getName]) 1
+      lappend touched_names [$enable getName]
+      set previous [[$inst findITerm Q] getNet]
+    }
+    $scd_after disconnect
+    $scd_after connect $previous
+    incr scan_added [llength $order]
+    note [format "Scan chain %d (%s): %d new registers after %s, ahead of %s" \
+      $index $domain [llength $order] [plain_name $anchor] [plain_name $after]]
+  }
+}
+if {$scan_added != [llength $scan_new]} {
+  fail "$scan_added of [llength $scan_new] new registers stitched into chains"
+}
+puts "ECO 1 scan: $scan_added new scan registers in chains, on [array size scan_enable_of] scan enable nets"
 
 legalize_new
 lappend new_insts {*}$new_leaves
