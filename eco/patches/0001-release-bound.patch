@@ -36,6 +36,7 @@ index d9792ae..9ded0c6 100644
 +  logic [9:0]  age_count   [AGES];
 +  logic [8:0]  age_low     [NEAR];
 +  logic [4:0]  age_bucket  [NEAR][BUCKETS];
++  logic [13:0] count_track;
 +
 +  logic [13:0] old_key;
 +  logic [13:0] absorbed_key;
@@ -72,7 +73,6 @@ index d9792ae..9ded0c6 100644
 +  // The counts follow the track of the walk one cycle after it starts, long
 +  // before its first step. Until then the open term is formed against the
 +  // track that the counts were taken on.
-+  logic [13:0] count_track;
 +  logic        walk_begins;
 +
 +  assign walk_begins = count_track != track;
