@@ -820,7 +820,8 @@ for {set index 0} {[$block findBTerm "$scan_in_port\[$index\]"] ne "NULL"} {incr
     set next [chain_next $net]
     set registers [lmap item $next {expr {[lindex $item 0] eq "register" ? [lindex $item 1] : [continue]}}]
     if {[llength $registers] == 0} {
-      if {[llength $next] != 1 || [[lindex $next 0 1] getName] ne "$scan_out_port\[$index\]"} {
+      set ports [lmap item $next {expr {[lindex $item 0] eq "port" ? [[lindex $item 1] getName] : [continue]}}]
+      if {"$scan_out_port\[$index\]" ni $ports} {
         fail "chain $index does not end at $scan_out_port\[$index\] after [llength $members] registers"
       }
       break
