@@ -15,9 +15,9 @@ ECO_SYNTH    := $(ECO_DIR)/synth
 ECO_PNR      := $(ECO_DIR)/pnr
 ECO_VIEWS    := $(ECO_DIR)/views
 ECO_REPORTS  := $(ECO_DIR)/reports
+ECO_STAMPS   := $(ECO_DIR)/stamps
 ECO_PATCHES  := $(sort $(wildcard eco/patches/*.patch))
 ECO_START    := build/pnr/6_final.odb
-ECO_SCRIPTS  := eco/eco1_patch.tcl eco/eco1_repair.tcl eco/eco1_route.tcl eco/cone.py $(FLOW_TCL)
 ECO_ENV       = PNR_DIR=$(ECO_PNR) FLOW_DIR=flow THREADS=$(THREADS)
 
 # The patch stage's global placement repeats only at a fixed thread count
@@ -78,7 +78,10 @@ eco1-fifo-reset-case: $(ECO_SRC)/design.json
 # Synthesis of the patched tree, as release 1.0's
 # ============================================================================
 
-$(ECO_SYNTH)/aizawl_msd.v: $(ECO_SRC)/design.json flow/synth.mk flow/synth_clean.tcl flow/synth_names.py $(wildcard sdc/*)
+$(ECO_STAMPS)/synth: FORCE $(ECO_SRC)/stamp
+	@scripts/stamp $@ $(ECO_SRC)/stamp flow/synth.mk flow/synth_clean.tcl flow/synth_names.py $(wildcard sdc/*)
+
+$(ECO_SYNTH)/aizawl_msd.v: $(ECO_STAMPS)/synth $(ECO_SRC)/design.json
 	mkdir -p $(ECO_SYNTH)
 	rm -f $(ECO_SYNTH)/results/sky130hd/aizawl_msd/base/1_synth.odb $(ECO_SYNTH)/results/sky130hd/aizawl_msd/base/1_2_yosys.v \
 	  $(ECO_SYNTH)/results/sky130hd/aizawl_msd/base/1_1_yosys_canonicalize.rtlil
@@ -101,12 +104,15 @@ eco1-synth: $(ECO_SYNTH)/aizawl_msd.v
 # netlists.
 ECO_CONES := $(ECO_DIR)/cones/merger.json $(ECO_DIR)/cones/fifo.json
 
-$(ECO_DIR)/cones/merger.json: build/synth/aizawl_msd.v $(ECO_SYNTH)/aizawl_msd.v eco/cone.py
+$(ECO_STAMPS)/cones: FORCE $(ECO_STAMPS)/synth
+	@scripts/stamp $@ $(ECO_STAMPS)/synth eco/cone.py
+
+$(ECO_DIR)/cones/merger.json: $(ECO_STAMPS)/cones build/synth/aizawl_msd.v $(ECO_SYNTH)/aizawl_msd.v
 	mkdir -p $(@D)
 	python3 eco/cone.py build/synth/aizawl_msd.v $(ECO_SYNTH)/aizawl_msd.v --module msd_merger --instance u_merger \
 	  --changed bound_track bound_address bound_open walk_track_term walk_address_term --out $@
 
-$(ECO_DIR)/cones/fifo.json: build/synth/aizawl_msd.v $(ECO_SYNTH)/aizawl_msd.v eco/cone.py
+$(ECO_DIR)/cones/fifo.json: $(ECO_STAMPS)/cones build/synth/aizawl_msd.v $(ECO_SYNTH)/aizawl_msd.v
 	mkdir -p $(@D)
 	python3 eco/cone.py build/synth/aizawl_msd.v $(ECO_SYNTH)/aizawl_msd.v --module msd_event_fifo --instance u_fifo \
 	  --clock clk_write clk_read --reset rst_write_n rst_read_n \
@@ -116,33 +122,61 @@ $(ECO_DIR)/cones/fifo.json: build/synth/aizawl_msd.v $(ECO_SYNTH)/aizawl_msd.v e
 # Stages
 # ============================================================================
 
-$(ECO_PNR)/eco1_1_patch.odb: $(ECO_START) $(ECO_CONES) eco/eco1_patch.tcl $(FLOW_TCL) sdc/aizawl_msd_func.sdc
+# Each stage's stamp holds the content of its scripts and constraints and
+# the previous stage's stamp, so a stage runs again only when they change,
+# as release 1.0's stages do.
+$(ECO_STAMPS)/eco1_1_patch: FORCE $(ECO_STAMPS)/cones $(STAGE_STAMPS)/6_final
+	@scripts/stamp $@ $(ECO_STAMPS)/cones $(STAGE_STAMPS)/6_final eco/eco1_patch.tcl flow/scan.tcl $(FLOW_TCL) \
+	  sdc/aizawl_msd_func.sdc
+
+$(ECO_STAMPS)/eco1_2_func: FORCE $(ECO_STAMPS)/eco1_1_patch
+	@scripts/stamp $@ $(ECO_STAMPS)/eco1_1_patch eco/eco1_repair.tcl $(FLOW_TCL) sdc/aizawl_msd_func.sdc
+
+$(ECO_STAMPS)/eco1_3_shift: FORCE $(ECO_STAMPS)/eco1_2_func
+	@scripts/stamp $@ $(ECO_STAMPS)/eco1_2_func sdc/aizawl_msd_shift.sdc
+
+$(ECO_STAMPS)/eco1_4_capture: FORCE $(ECO_STAMPS)/eco1_3_shift
+	@scripts/stamp $@ $(ECO_STAMPS)/eco1_3_shift sdc/aizawl_msd_capture.sdc
+
+$(ECO_STAMPS)/eco1_5_route: FORCE $(ECO_STAMPS)/eco1_4_capture
+	@scripts/stamp $@ $(ECO_STAMPS)/eco1_4_capture eco/eco1_route.tcl
+
+$(ECO_STAMPS)/5_3_eco: FORCE $(ECO_STAMPS)/eco1_5_route
+	@scripts/stamp $@ $(ECO_STAMPS)/eco1_5_route flow/extract.tcl flow/eco.tcl
+
+$(ECO_STAMPS)/6_final: FORCE $(ECO_STAMPS)/5_3_eco
+	@scripts/stamp $@ $(ECO_STAMPS)/5_3_eco flow/final.tcl
+
+$(ECO_STAMPS)/6_gds: FORCE $(ECO_STAMPS)/6_final
+	@scripts/stamp $@ $(ECO_STAMPS)/6_final flow/stream_gds.py $(GDS_LEFS) $(SRAM_GDS) $(CELL_GDS)
+
+$(ECO_PNR)/eco1_1_patch.odb: $(ECO_STAMPS)/eco1_1_patch $(ECO_START) $(ECO_CONES)
 	mkdir -p $(@D)
 	rm -f $(ECO_PNR)/eco1_touched*.txt
 	PNR_DIR=$(ECO_PNR) FLOW_DIR=flow THREADS=$(ECO_PATCH_THREADS) ECO_START=$(ECO_START) ECO_PATCHES="$(ECO_CONES)" \
 	  SDC_FILE=sdc/aizawl_msd_func.sdc $(OPENROAD) -log $(ECO_PNR)/eco1_1_patch.log eco/eco1_patch.tcl
 
 # Repair in function, then a hold pass in each test mode
-$(ECO_PNR)/eco1_2_func.odb: $(ECO_PNR)/eco1_1_patch.odb eco/eco1_repair.tcl
+$(ECO_PNR)/eco1_2_func.odb: $(ECO_STAMPS)/eco1_2_func $(ECO_PNR)/eco1_1_patch.odb
 	$(ECO_ENV) ECO_FROM=eco1_1_patch ECO_TO=eco1_2_func SDC_FILE=sdc/aizawl_msd_func.sdc \
 	  $(OPENROAD) -log $(ECO_PNR)/eco1_2_func.log eco/eco1_repair.tcl
 
-$(ECO_PNR)/eco1_3_shift.odb: $(ECO_PNR)/eco1_2_func.odb sdc/aizawl_msd_shift.sdc
+$(ECO_PNR)/eco1_3_shift.odb: $(ECO_STAMPS)/eco1_3_shift $(ECO_PNR)/eco1_2_func.odb
 	$(ECO_ENV) ECO_FROM=eco1_2_func ECO_TO=eco1_3_shift SDC_FILE=sdc/aizawl_msd_shift.sdc \
 	  $(OPENROAD) -log $(ECO_PNR)/eco1_3_shift.log eco/eco1_repair.tcl
 
-$(ECO_PNR)/eco1_4_capture.odb: $(ECO_PNR)/eco1_3_shift.odb sdc/aizawl_msd_capture.sdc
+$(ECO_PNR)/eco1_4_capture.odb: $(ECO_STAMPS)/eco1_4_capture $(ECO_PNR)/eco1_3_shift.odb
 	$(ECO_ENV) ECO_FROM=eco1_3_shift ECO_TO=eco1_4_capture SDC_FILE=sdc/aizawl_msd_capture.sdc \
 	  $(OPENROAD) -log $(ECO_PNR)/eco1_4_capture.log eco/eco1_repair.tcl
 
-$(ECO_PNR)/eco1_5_route.odb: $(ECO_PNR)/eco1_4_capture.odb eco/eco1_route.tcl
+$(ECO_PNR)/eco1_5_route.odb: $(ECO_STAMPS)/eco1_5_route $(ECO_PNR)/eco1_4_capture.odb
 	PNR_DIR=$(ECO_PNR) FLOW_DIR=flow THREADS=$(ROUTE_THREADS) ECO_FROM=eco1_4_capture ECO_TO=eco1_5_route \
 	  SDC_FILE=sdc/aizawl_msd_func.sdc $(OPENROAD) -log $(ECO_PNR)/eco1_5_route.log eco/eco1_route.tcl
 
 # Release 1.0's ECO stage then repairs the routed database on its own
 # extraction, as it did release 1.0's (flow/eco.tcl, which reads the route
 # stage's database and markers under their release 1.0 names)
-$(ECO_PNR)/5_3_eco.odb: $(ECO_PNR)/eco1_5_route.odb flow/eco.tcl flow/extract.tcl
+$(ECO_PNR)/5_3_eco.odb: $(ECO_STAMPS)/5_3_eco $(ECO_PNR)/eco1_5_route.odb
 	cp $(ECO_PNR)/eco1_5_route.odb $(ECO_PNR)/5_2_route.odb
 	cp $(ECO_PNR)/eco1_route_drc.rpt $(ECO_PNR)/5_2_route_drc.rpt
 	for corner in ss ff; do \
@@ -154,10 +188,10 @@ $(ECO_PNR)/5_3_eco.odb: $(ECO_PNR)/eco1_5_route.odb flow/eco.tcl flow/extract.tc
 	  { test -s $(ECO_PNR)/eco_no_access.txt && \
 	    PNR_DIR=$(ECO_PNR) SDC_FILE=sdc/aizawl_msd_func.sdc THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(ECO_PNR)/5_3_eco_again.log flow/eco.tcl; }
 
-$(ECO_PNR)/6_final.odb: $(ECO_PNR)/5_3_eco.odb flow/final.tcl
+$(ECO_PNR)/6_final.odb: $(ECO_STAMPS)/6_final $(ECO_PNR)/5_3_eco.odb
 	PNR_DIR=$(ECO_PNR) THREADS=$(THREADS) FINAL_FROM=5_3_eco $(OPENROAD) -log $(ECO_PNR)/6_final.log flow/final.tcl
 
-$(ECO_PNR)/6_final.gds: $(ECO_PNR)/6_final.odb flow/stream_gds.py
+$(ECO_PNR)/6_final.gds: $(ECO_STAMPS)/6_gds $(ECO_PNR)/6_final.odb
 	klayout -zz -r flow/stream_gds.py -rd routed_def=$(ECO_PNR)/6_final.def -rd out=$@ \
 	  -rd lefs="$(GDS_LEFS)" -rd gds="$(CELL_GDS) $(SRAM_GDS)"
 
