@@ -24,7 +24,8 @@ ECO_ENV       = PNR_DIR=$(ECO_PNR) FLOW_DIR=flow THREADS=$(THREADS)
 ECO_PATCH_THREADS ?= 3
 
 .PHONY: eco1-src eco1-bench eco1-synth eco1 eco1-gds eco1-views eco1-clock-reports eco1-netsim \
-        eco1-fifo-reset eco1-fifo-reset-case eco1-occ-timed eco1-own-checks eco1-signoff
+        eco1-fifo-reset eco1-fifo-reset-case eco1-mutant-proofs eco1-mutant-proofs-case eco1-occ-timed \
+        eco1-own-checks eco1-signoff
 
 # ============================================================================
 # Patched copy of the tree
@@ -73,6 +74,16 @@ eco1-fifo-reset: $(ECO_SRC)/design.json
 
 eco1-fifo-reset-case: $(ECO_SRC)/design.json
 	$(MAKE) --no-print-directory -C $(ECO_SRC)/tree -f tests/fifo_reset/targets.mk fifo-reset-case
+
+# The equivalence proofs of the merger's surviving mutants on release 1.1's
+# merger, from the copy's own tests/formal (its miter holds release 1.1's
+# registers equal), and the unequal mutants that they must reject. sby runs
+# one process, so -j2 keeps to two threads.
+eco1-mutant-proofs: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory -C $(ECO_SRC)/tree -f tests/formal/targets.mk -j2 mutant-proofs
+
+eco1-mutant-proofs-case: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory -C $(ECO_SRC)/tree -f tests/formal/targets.mk mutant-proofs-case
 
 # ============================================================================
 # Synthesis of the patched tree, as release 1.0's
@@ -226,7 +237,8 @@ eco1-netsim: $(ECO_PNR)/6_final.odb
 eco1-occ-timed: eco1-views
 	$(MAKE) --no-print-directory $(ECO_VIEW_VARS) OCC_TIMED_DIR=$(ECO_DIR)/occ_timed NETLIST=$(ECO_PNR)/6_final.v occ-timed
 
-eco1-own-checks: eco1-bench eco1-fifo-reset eco1-fifo-reset-case eco1-clock-reports eco1-netsim eco1-occ-timed
+eco1-own-checks: eco1-bench eco1-fifo-reset eco1-fifo-reset-case eco1-mutant-proofs eco1-mutant-proofs-case \
+                 eco1-clock-reports eco1-netsim eco1-occ-timed
 	CHECK_DB=$(ECO_PNR)/6_final.odb $(OPENROAD) -log $(ECO_REPORTS)/check_floorplan.log scripts/check_floorplan.tcl
 
 eco1-signoff: eco1-views
