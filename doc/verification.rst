@@ -410,6 +410,42 @@ FIFO one-side resets             Section 5: RD_DROPS rises by exactly the record
                                  taken and flushed; a FIFO that does not count them fails.
 ===============================  ==================================================================
 
+Release 1.1's mutant draw leaves one control mutant alive, number 110:
+walk_start stuck at 1 where pad_walk is loaded, which loads pad_walk in
+every idle cycle, the change of section 7's mutant 111. ``make
+eco1-mutant-proofs`` runs section 7's three proofs on release 1.1's merger
+from the patched copy of tests/formal (patch 0003). Its miter holds the
+new registers equal in both copies (count_track, the 17 age counts, the
+three lower address bounds, the 96 bucket counts and the bound's term
+registers) in place of release 1.0's bound terms; the counts take a step's
+keys only with d_valid, which is low while pad_walk's registers may
+differ, so they need no window. The merger's own checks of its age counts
+are removed from the miter, since its free inputs break them and they are
+not part of the equivalence. Results on the patched tree of commit
+``3a780c9`` (search and proof together; the proof's time limit in the
+patched copy is 2,400 s, since pad_walk_table took 1,025 s of the 1,200 s
+limit in a first run):
+
+=======  ==============================================  ======================================  =======  =========
+Mutant   Change                                          Result                                  Depth    Time
+=======  ==============================================  ======================================  =======  =========
+--       section 7's mutant 108 (forward_full), which    equal at every merger output in every   k = 2    531 s
+         release 1.1's draw does not make                cycle
+110      pad_walk is loaded in every idle cycle          equal at every strobed output           k = 2    607 s
+110      the same, with each copy's region table and     equal at every other merger output and  k = 2    1,118 s
+         its SRAMs inside the check                      both watched table words in every
+                                                         cycle; the insert word and key compared
+                                                         only with insert_valid
+=======  ==============================================  ======================================  =======  =========
+
+The window side of mutant 110 rests on reading the RTL, as for mutant 111
+in section 7. ``make eco1-mutant-proofs-case`` rejects section 7's two
+unequal copies on release 1.1's merger and a third
+(tests/cases/oldest_age_dropped) whose age-15 counts are lost as a walk
+starts: its bound differs only after a region has stayed open for 16
+tracks, beyond the 12-cycle search, so only the induction step rejects it
+(the proof ends undecided at the age-count pair, which fails the run).
+
 The generator's check of release_in_walk also runs the model with release
 1.0's bound and requires that it overflows the window there, so the case
 cannot pass under the old rule. table_fill's 480 drops are the same with an

@@ -120,7 +120,7 @@ Every row of signoff/pending is listed below with its reason.
 | eco1_signoff | Release 1.1 is not signed off: the antenna repair after its detailed route (0 violations) stopped on signal 11 before the route was saved, so its final database, GDS, views, sign-off and own checks on the layout are not made (runs/10-eco1.rst, section 6). |
 | window_release_bound | Release 1.0 does not raise the release bound during a walk (release_in_walk: 177 of 201 regions dropped); release 1.1 does (none dropped). table_fill drops 480 in both, as many as an exact bound does in the reference model: eight regions with older keys stay open to the end of its walk. Review findings E8 (a full window drops the region the others wait for) and E9 (a region joined across the index on one track holds that track's singles for a walk) stay open. |
 | merge_limit | More than eight merges in one walk are refused and counted in JOIN_LIMITS. |
-| mutant_survivors | Survivor 111 (pad_walk loaded in every idle cycle) is proved equal by `make mutant-proofs` at every other merger output and, with each copy's region table and a model of the SRAM inside the check, at the table words. The insert word and key toward the sort window are compared only with insert_valid, and that the window reads them only then rests on reading the RTL; a proof with the window at depth 24 did not finish in 20 minutes. Survivor 108 is proved equal; the sign-off's mutant check counts both as equivalent. Release 1.1's draw leaves survivor 110 (walk_start stuck at 1 where pad_walk is loaded), the same change to pad_walk, not yet proved for the ECO's merger. |
+| mutant_survivors | Survivor 111 (pad_walk loaded in every idle cycle) is proved equal by `make mutant-proofs` at every other merger output and, with each copy's region table and a model of the SRAM inside the check, at the table words. The insert word and key toward the sort window are compared only with insert_valid, and that the window reads them only then rests on reading the RTL; a proof with the window at depth 24 did not finish in 20 minutes. Survivor 108 is proved equal; the sign-off's mutant check counts both as equivalent. Release 1.1's draw leaves survivor 110 (walk_start stuck at 1 where pad_walk is loaded), the same change to pad_walk: `make eco1-mutant-proofs` proves it equal on release 1.1's merger to the same extent (with and without the region table; the window side rests on reading the RTL), and `make eco1-mutant-proofs-case` rejects three unequal copies. |
 | fifo_read_reset_drops | Release 1.0 only: after a read-side reset, the two or three records taken before the write side sees it are flushed and counted in RD_RECORDS, not in RD_DROPS. Release 1.1 counts every flushed entry (FIFO reset runs 2,560 of 2,560 with the count checked); flushed markers are counted but no run exercises them. |
 
 Weaknesses found and not mended, outside the pending rows:
