@@ -152,8 +152,11 @@ $(ECO_STAMPS)/eco1_4_capture: FORCE $(ECO_STAMPS)/eco1_3_shift
 $(ECO_STAMPS)/eco1_5_route: FORCE $(ECO_STAMPS)/eco1_4_capture
 	@scripts/stamp $@ $(ECO_STAMPS)/eco1_4_capture eco/eco1_route.tcl
 
-$(ECO_STAMPS)/5_3_eco: FORCE $(ECO_STAMPS)/eco1_5_route
-	@scripts/stamp $@ $(ECO_STAMPS)/eco1_5_route flow/extract.tcl flow/eco.tcl
+$(ECO_STAMPS)/eco1_5_diodes: FORCE $(ECO_STAMPS)/eco1_5_route
+	@scripts/stamp $@ $(ECO_STAMPS)/eco1_5_route eco/eco1_diodes.tcl
+
+$(ECO_STAMPS)/5_3_eco: FORCE $(ECO_STAMPS)/eco1_5_diodes
+	@scripts/stamp $@ $(ECO_STAMPS)/eco1_5_diodes flow/extract.tcl flow/eco.tcl
 
 $(ECO_STAMPS)/6_final: FORCE $(ECO_STAMPS)/5_3_eco
 	@scripts/stamp $@ $(ECO_STAMPS)/5_3_eco flow/final.tcl
@@ -180,9 +183,15 @@ $(ECO_PNR)/eco1_4_capture.odb: $(ECO_STAMPS)/eco1_4_capture $(ECO_PNR)/eco1_3_sh
 	$(ECO_ENV) ECO_FROM=eco1_3_shift ECO_TO=eco1_4_capture SDC_FILE=sdc/aizawl_msd_capture.sdc \
 	  $(OPENROAD) -log $(ECO_PNR)/eco1_4_capture.log eco/eco1_repair.tcl
 
-$(ECO_PNR)/eco1_5_route.odb: $(ECO_STAMPS)/eco1_5_route $(ECO_PNR)/eco1_4_capture.odb
-	PNR_DIR=$(ECO_PNR) FLOW_DIR=flow THREADS=$(ROUTE_THREADS) ECO_FROM=eco1_4_capture ECO_TO=eco1_5_route \
+$(ECO_PNR)/eco1_5_route_drt.odb: $(ECO_STAMPS)/eco1_5_route $(ECO_PNR)/eco1_4_capture.odb
+	PNR_DIR=$(ECO_PNR) FLOW_DIR=flow THREADS=$(ROUTE_THREADS) ECO_FROM=eco1_4_capture ECO_TO=eco1_5_route_drt \
 	  SDC_FILE=sdc/aizawl_msd_func.sdc $(OPENROAD) -log $(ECO_PNR)/eco1_5_route.log eco/eco1_route.tcl
+
+# The antenna diodes numbered again, before release 1.0's ECO stage repairs
+# antennas (eco/eco1_diodes.tcl says why)
+$(ECO_PNR)/eco1_5_route.odb: $(ECO_STAMPS)/eco1_5_diodes $(ECO_PNR)/eco1_5_route_drt.odb
+	PNR_DIR=$(ECO_PNR) FLOW_DIR=flow ECO_FROM=eco1_5_route_drt ECO_TO=eco1_5_route \
+	  $(OPENROAD) -log $(ECO_PNR)/eco1_5_diodes.log eco/eco1_diodes.tcl
 
 # Release 1.0's ECO stage then repairs the routed database on its own
 # extraction, as it did release 1.0's (flow/eco.tcl, which reads the route

@@ -23,12 +23,8 @@ set_global_routing_layer_adjustment met4 0.00
 global_route -congestion_iterations 50 -congestion_report_file $pnr_dir/congestion_eco1_route.rpt
 
 # The patch stage removed every signal wire, so every net is routed here.
-# In run 10 the first antenna repair after the detailed route (0
-# violations after 77 minutes) stopped on signal 11 and took the route with
-# it. The cause was not found; that session had wrapped a no-op incremental
-# global route around the wire removal, the one difference from release
-# 1.0's route stage, which runs the same antenna rounds, so it is left out,
-# and the route is saved before the antenna rounds.
+# The antenna rounds are those of release 1.0's ECO stage (flow/eco.tcl),
+# after eco1_diodes.tcl.
 set wired 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -44,16 +40,6 @@ set route_args [list \
   -output_maze $pnr_dir/eco1_maze.log \
   -verbose     1]
 detailed_route {*}$route_args
-write_db $pnr_dir/eco1_5_route_drt.odb
-puts "Saved $pnr_dir/eco1_5_route_drt.odb"
-
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas -ratio_margin 10
-  detailed_route {*}$route_args
-  incr rounds
-}
-check_antennas -report_file $pnr_dir/eco1_antennas.rpt
 puts "ECO 1 route: [detailed_route_num_drvs] violations"
 
 write_db $pnr_dir/$::env(ECO_TO).odb
