@@ -13,7 +13,10 @@ to 9: the worst hold of any mode and corner, from sign-off's extraction). A dash
 means the stage was not reached. Run 10 (functional ECO 1 on run 9's
 database) reached 0 violations in detailed routing, and the antenna repair
 after it stopped on signal 11 before the route was saved; its starred figures are estimates on global routes after the func repair
-(hold at ff in func).
+(hold at ff in func). Run 11 (the same ECO with its new registers on the
+scan chains) was routed and signed off without its post-route repair, on
+which release 1.0's ECO stage stopped; its figures are the sign-off
+command's on that database.
 
 ===  ========================  ================  =========  ========  ==========  ========  =====  ==============
 Run  Record                    Stage reached     WNS (ns)   TNS (ns)  Hold (ns)   Overflow  DRC    Cell area
@@ -28,4 +31,5 @@ Run  Record                    Stage reached     WNS (ns)   TNS (ns)  Hold (ns) 
 8    08-constant-nets          sign-off          +0.043     0.00      +0.038      0         0      0.518 mm2
 9    09-late-sinks             sign-off          +0.078     0.00      +0.034      0         0      0.518 mm2
 10   10-eco1                   global route      -0.555 *   -79.57 *  +0.098 *    0         --     --
+11   11-eco1-scan              sign-off          -0.956     -106.6    +0.044      0         0      0.585 mm2
 ===  ========================  ================  =========  ========  ==========  ========  =====  ==============

@@ -27,18 +27,28 @@ flushes (plan 4.5). The frozen tree (`rtl/`, `tb/`, `tests/`) stays
 release 1.0's, and `make signoff` builds release 1.0 and then the ECO.
 
 **Release 1.1 is not signed off.** Its RTL and tests pass on the patched
-tree, and its database is patched, repaired and globally routed without
-overflow. Detailed routing of the whole block reached 0 violations, but the
-antenna repair after it stopped on signal 11 before the route was saved
-(runs/10-eco1.rst, section 6), so its final database, GDS, views, sign-off
-and own checks on the layout have not been made. The
-figures below come from run 10, at commits `ac4d009` to `58465ac`, whose
-patches and RTL are the same (the ECO's configuration run with `--only`,
-and the own targets named); layout rows for release 1.1
-are marked as not yet measured. Release 1.0 was rebuilt from a clean
-checkout by `make gds views` at that commit: SIGNOFF PASS with 28 checks,
-every figure equal to run 9's, runs/signoff.csv unchanged, and every own
-check passed.
+tree, and run 11 (runs/11-eco1-scan.rst) patched, repaired and routed its
+database with 0 router violations, its 702 new registers scan flops in the
+existing chains. Release 1.0's ECO stage, which repairs antennas, slew and
+setup on the routed database, stopped on its first repair (RSZ-0074: the
+global router reads the wires of 53 nets as reaching only some of their
+pins, though sign-off's routing check finds every net whole). The sign-off
+command on the routed database without that repair passes 25 checks (among
+them rtl, equiv, frozen, crossings, gatesim, routing, DRC and LVS) and
+fails antenna (202 nets), electrical (50 pins over the slew limit at ss),
+slack (setup -0.956 ns at ss in the new release-bound logic; hold met) and
+clocks (clock pin slew at tt 150.6 ps against 150 ps), with no record row
+yet. Extraction reads the new logic 0.5 to 0.6 ns slower than the
+global-route estimate that the repair before routing aimed at.
+
+Release 1.1's figures below come from run 11: the stages ran in a clean
+clone of commit `b36c0bd` (the diode stage of `0e3e35e` by hand, with its
+make rule's command), the sign-off on its routed database in a second
+clone; the RTL rows come from the ECO's configuration and own targets run
+on the same patched tree (run 10, and the sign-off run of run 11, which
+repeats them). Release 1.0 was rebuilt from a clean checkout by `make gds
+views` in run 10: SIGNOFF PASS with 28 checks, every figure equal to run
+9's, runs/signoff.csv unchanged, and every own check passed.
 
 Two changes from the plan as asked: the ECO reroutes every signal net,
 since the new nets alone overflowed global routing among release 1.0's
@@ -48,18 +58,22 @@ its walk and the key order holds the rest in the 24-entry window (an exact
 bound in the reference model drops the same 480). The case that release
 1.1's bound is for, release_in_walk, drops none (release 1.0: 177 of 201).
 
-| Target | Limit | Release 1.0 (run 9, rebuilt) | Release 1.1 (run 10) | Source |
+| Target | Limit | Release 1.0 (run 9, rebuilt) | Release 1.1 (run 11) | Source |
 |---|---|---|---|---|
 | Bench, twelve runs | all pass | 12 of 12 | 12 of 12 (signoff bench, 18 of 18 items) | signoff bench |
 | release_in_walk (regions behind an old region) | no region dropped | fails, 177 of 201 dropped | passes, none dropped | make eco1-bench |
 | table_fill region drops | none (the ECO's target) | 480 | 480, the key order's own count (see above) | bench figure |
 | Line / branch coverage | 90% / 90% | 100% / 99.3% | 100% / 99.3% | signoff coverage |
-| Mutants caught, all / control | 85% / 70% | 30 of 30 / 18 of 20 | 30 of 30 / 19 of 20 | signoff mutants |
+| Mutants caught, all / control | 85% / 70% | 30 of 30 / 18 of 20 | 30 of 30 / 19 of 20, the survivor proved as release 1.0's | signoff mutants, make eco1-mutant-proofs |
 | Track pair cycles | at most 2,100 | 2,076 | 2,076 | workload run |
 | Event FIFO one-side resets | every offered record counted once | 2,560 of 2,560 (flushed records not in RD_DROPS) | 2,560 of 2,560, flushed records counted | make fifo-reset, make eco1-fifo-reset |
-| Sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks | not yet run | signoff run |
-| Setup / hold WNS | at least 0 | +0.078 / +0.034 ns | not yet measured (global-route estimate after repair: -0.555 ns setup) | signoff slack |
-| Insertion delay at ss, clk_core | at most 3.2 ns | 3.115 ns | not yet measured (3.185 ns on placement parasitics, 3.134 before the patch) | make clock-reports |
+| Sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF FAIL without the post-route repair: 25 checks pass; antenna, electrical, slack, clocks fail; record has no row | signoff run |
+| Setup / hold WNS | at least 0 | +0.078 / +0.034 ns | -0.956 / +0.044 ns, without the post-route repair | signoff slack |
+| Synthesized cells | at most 111,000 | 51,517 | 59,605 | signoff size |
+| Power on the workload | -- | 103.6 mW at tt | 108.2 mW at tt (estimate) | signoff power |
+| Registers on scan chains | every one but the controllers' | all | all, 702 new ones in the existing eight chains | ECO patch stage; not yet flushed in make scan-sim |
+| Insertion delay at ss, clk_core | at most 3.2 ns | 3.115 ns | not yet measured (3.188 ns on placement parasitics, 3.134 before the patch) | make clock-reports |
+| Routing, DRC, LVS | clean | clean | clean: 0 router violations, DRC and LVS pass | signoff routing, drc, lvs |
 | Global route overflow | none | none | none | ECO repair stage |
 
 ## Release 1.0
@@ -117,7 +131,7 @@ Every row of signoff/pending is listed below with its reason.
 
 | Row | Reason |
 |---|---|
-| eco1_signoff | Release 1.1 is not signed off: the antenna repair after its detailed route (0 violations) stopped on signal 11 before the route was saved, so its final database, GDS, views, sign-off and own checks on the layout are not made (runs/10-eco1.rst, section 6). |
+| eco1_signoff | Release 1.1 is not signed off. Run 11 routed the ECO's database with 0 router violations, but release 1.0's ECO stage stopped on its first repair (RSZ-0074: the global router reads 53 nets' wires as reaching only some of their pins), so antennas, slew and setup are unrepaired. On that database the sign-off command fails antenna (202 nets), electrical (50 pins over the slew limit at ss), slack (setup -0.956 ns at ss in the new release-bound logic, which extraction reads 0.5 ns slower than the global-route estimate that the repair before routing aimed at) and clocks (clock pin slew at tt 150.6 ps against 150 ps), and has no record row; 25 checks pass (runs/11-eco1-scan.rst). |
 | window_release_bound | Release 1.0 does not raise the release bound during a walk (release_in_walk: 177 of 201 regions dropped); release 1.1 does (none dropped). table_fill drops 480 in both, as many as an exact bound does in the reference model: eight regions with older keys stay open to the end of its walk. Review findings E8 (a full window drops the region the others wait for) and E9 (a region joined across the index on one track holds that track's singles for a walk) stay open. |
 | merge_limit | More than eight merges in one walk are refused and counted in JOIN_LIMITS. |
 | mutant_survivors | Survivor 111 (pad_walk loaded in every idle cycle) is proved equal by `make mutant-proofs` at every other merger output and, with each copy's region table and a model of the SRAM inside the check, at the table words. The insert word and key toward the sort window are compared only with insert_valid, and that the window reads them only then rests on reading the RTL; a proof with the window at depth 24 did not finish in 20 minutes. Survivor 108 is proved equal; the sign-off's mutant check counts both as equivalent. Release 1.1's draw leaves survivor 110 (walk_start stuck at 1 where pad_walk is loaded), the same change to pad_walk: `make eco1-mutant-proofs` proves it equal on release 1.1's merger to the same extent (with and without the region table; the window side rests on reading the RTL), and `make eco1-mutant-proofs-case` rejects three unequal copies. |
@@ -128,15 +142,22 @@ Weaknesses found and not mended, outside the pending rows:
 - Release 1.1's ECO does not route incrementally: the patch's 10,171 new
   nets routed among release 1.0's wires overflowed global routing by
   309,613 around the merger, so every signal net is routed again. Its 702
-  new registers are not scan registers and are on no chain, and the 63
-  registers it removes shorten the clk_core chains.
+  new registers are scan flops put into the existing chains (140 or 141 in
+  the middle of each clk_core chain, run 11), so each clk_core chain is
+  about 140 registers longer; release 1.1's chains have not yet been
+  flushed by the scan shift simulation, which runs on its final database.
 - The sort window's 1,449 registers stay exempt from the rtl check's
   register pairing ([[retimed]]) in both releases: synthesis widens its
   two entry arrays into eight-entry words and renames every bit, and the
   ECO keeps release 1.0's window cells. Release 1.1's new arrays are
-  flattened the same way (age_bucket[0] to age_bucket[479]); whether the
-  rtl check pairs them is not yet known, since the ECO's layout is not
-  finished.
+  flattened the same way (age_bucket[0] to age_bucket[479]); the rtl check
+  of run 11 proved all 7,713 registers it paired, these among them.
+- Release 1.1's new logic reads 0.5 to 0.6 ns slower on extraction than on
+  the global-route estimate (worst path -0.956 against -0.323 ns, run 11),
+  so the repair before routing, which aims at the estimate, stops short;
+  release 1.0's ECO stage, which would repair it on extraction, stops on
+  RSZ-0074 on this database (the global router reads 53 nets' wires as
+  reaching only some of their pins). Both are open in the eco1_signoff row.
 
 - The global route stage's repair after antenna repair does not converge:
   each full reroute gives other nets new antenna diodes (95 pins over the
