@@ -229,6 +229,7 @@ holds it to the floorplan and scan targets. Other targets:
 | `make own-checks` | floorplan check, netlist simulations, clock reports, view reports, FIFO resets, timed controllers, mutant proofs, and their bad cases |
 | `make eco1-src`, `make eco1-bench`, `make eco1-fifo-reset` | release 1.1: the patched copy of the tree, its bench with release_in_walk, its FIFO reset runs |
 | `make eco1-gds`, `make eco1-views`, `make eco1-own-checks` | release 1.1: the ECO stages on release 1.0's final database, its views, its own checks |
+| `make eco1-mutant-proofs`, `make eco1-mutant-proofs-case` | release 1.1: the surviving merger mutants proved equal on its merger, and three unequal copies that the proofs reject |
 | `make signoff` | every result from the committed files: release 1.0 with the sign-off command (`--record`) and the own checks, then the ECO with its sign-off and own checks |
 
 The build folder takes about 6 GB with a sign-off run; a full `make
