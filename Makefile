@@ -99,7 +99,7 @@ clock-reports: $(PNR_DIR)/6_final.odb $(HANDOFF_DIR)/aizawl_msd_ss_100C_1v60.spe
 	  status=$$?; cat $(REPORT_DIR)/cases/insertion_delay.out; \
 	  test $$status -ne 0 && grep -q '^FAIL insertion delay: .*insertion_capture_ss.rpt: no row for clk_rd clk_rd tree' $(REPORT_DIR)/cases/insertion_delay.out
 
-own-checks: check-floorplan check-floorplan-case netsim netsim-cases clock-reports view-reports views-cases \
+own-checks: check-floorplan check-floorplan-case check-floorplan-routed-case netsim netsim-cases clock-reports view-reports views-cases \
             fifo-reset fifo-reset-case occ-timed occ-timed-case mutant-proofs mutant-proofs-case
 
 # ============================================================================

@@ -19,7 +19,7 @@ FLOW_TCL   := flow/common.tcl flow/settings.tcl
 
 export PNR_DIR VIEWS_DIR NETLIST SDC_FILE THREADS
 
-.PHONY: floorplan pdn place check-floorplan check-floorplan-case
+.PHONY: floorplan pdn place check-floorplan check-floorplan-case check-floorplan-routed-case
 
 floorplan: $(PNR_DIR)/2_floorplan.odb
 pdn:       $(PNR_DIR)/3_pdn.odb
@@ -102,6 +102,16 @@ check-floorplan-case: $(PNR_DIR)/4_place.odb
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(PNR_DIR)/check_floorplan_case.log; \
 	  status=$$?; cat $(PNR_DIR)/check_floorplan_case.log; \
 	  test $$status -ne 0 && grep -q '^FAIL settings orientation .*west column R0' $(PNR_DIR)/check_floorplan_case.log
+
+# On a routed database: a copy of the final database with one signal wire
+# on met5, which the check must fail on its signal wire item
+check-floorplan-routed-case: $(PNR_DIR)/6_final.odb
+	CASE_FROM=$(PNR_DIR)/6_final.odb CASE_TO=$(PNR_DIR)/check_floorplan_met5.odb \
+	  $(OPENROAD) tests/cases/check_floorplan_met5_wire/make_db.tcl
+	CHECK_DB=$(PNR_DIR)/check_floorplan_met5.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(PNR_DIR)/check_floorplan_routed_case.log; \
+	  status=$$?; grep -E '^(FAIL|check_floorplan)' $(PNR_DIR)/check_floorplan_routed_case.log; \
+	  test $$status -ne 0 && grep -q '^FAIL signal wires *[1-9][0-9]* signal wire shapes above met4' $(PNR_DIR)/check_floorplan_routed_case.log
 
 # ============================================================================
 # Clock trees

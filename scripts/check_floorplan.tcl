@@ -246,7 +246,10 @@ set channel_logic {}
 set corridor_logic 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[$inst isBlock] || [regexp {__tap|__decap_|__conb_1$} $master]} {
+  # Fill and antenna diodes are not logic: on a final database the filler
+  # fills the channels, and the router's antenna repair puts diodes beside
+  # the SRAM pins there (804 such cells in release 1.0's final database)
+  if {[$inst isBlock] || [regexp {__tap|__decap_|__fill_|__diode_|__conb_1$} $master]} {
     continue
   }
   set box [$inst getBBox]
@@ -543,8 +546,12 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
   }
-  foreach shape [[$net getWire] getShapes] {
-    if {[$shape isVia] == 0 && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+  # Each wire is read path by path; a via up to a higher layer counts too
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
       incr high_wires
     }
   }
