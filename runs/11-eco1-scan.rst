@@ -140,10 +140,11 @@ setup +0.067 ns on its own estimate after 69 resizes and 18 pin swaps (the
 nets it changed are estimated on the incremental global routes, so this
 figure is not extraction's). Ending the incremental route took 20 minutes,
 and the detailed route of the 1,205 changed and trunk nets began with
-9,989 violations at 40% of its first pass (with no global route of the
-other nets, the incremental route's guides ignore their wires). It had
-not ended when this record was written, and no extraction of its result
-exists.
+9,989 violations at 40% of its first pass and 32,475 at 90% (with no
+global route of the other nets, the incremental route's guides ignore
+their wires), and then stopped on DRT-1231 at
+u_merger/cslot_end[36]/RESET_B, the pin of run 9's DRT-1231. No extraction
+of its result exists, and it is not in the flow.
 
 5 Sign-off of the routed database without repair
 ================================================
@@ -226,4 +227,14 @@ Next, in order, each judged before the 110-minute route:
   router reading every routed net's wires (section 4).
 - Then the sign-off with ``--record`` (its record row), ``make
   eco1-views`` and ``make eco1-own-checks`` (scan shift through the longer
-  chains, insertion table, timed clock controllers, floorplan check).
+  chains, insertion table, timed clock controllers).
+
+The floorplan and scan check (scripts/check_floorplan.tcl) had run only on
+placed databases: on a routed one it stopped on the wire reader, and it
+counted fill and antenna diodes as logic in the macro channels (804 in
+release 1.0's final database). Both are mended, with a routed bad case
+(one signal wire on met5, which it fails). On this run's final database it
+passes 62 of 62: chains of 748, 749, 1,172, 1,172, 1,173, 1,109, 1,174 and
+345 registers, 7,642 of 7,642 scan registers in a chain, each on scan_en,
+33 of 33 synchronizer first stages shifting into their own second stage.
+Release 1.0's final database passes 62 of 62 as well.
