@@ -237,4 +237,7 @@ release 1.0's final database). Both are mended, with a routed bad case
 passes 62 of 62: chains of 748, 749, 1,172, 1,172, 1,173, 1,109, 1,174 and
 345 registers, 7,642 of 7,642 scan registers in a chain, each on scan_en,
 33 of 33 synchronizer first stages shifting into their own second stage.
-Release 1.0's final database passes 62 of 62 as well.
+Release 1.0's final database passes 62 of 62 as well. The scan shift
+simulation (``tests/netlist/run scan``) on this run's final netlist
+passes all eight chains (8 passed, 0 failed, 108 s): each chain's first
+bit comes out after as many shifts as it has registers.

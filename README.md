@@ -71,7 +71,7 @@ bound in the reference model drops the same 480). The case that release
 | Setup / hold WNS | at least 0 | +0.078 / +0.034 ns | -0.956 / +0.044 ns, without the post-route repair | signoff slack |
 | Synthesized cells | at most 111,000 | 51,517 | 59,605 | signoff size |
 | Power on the workload | -- | 103.6 mW at tt | 108.2 mW at tt (estimate) | signoff power |
-| Registers on scan chains | every one but the controllers' | all | all, 702 new ones in the existing eight chains | ECO patch stage; not yet flushed in make scan-sim |
+| Scan chains on the final netlist | 8, every bit through | 8 of 8 | 8 of 8 (748, 749, 1,172, 1,172, 1,173, 1,109, 1,174, 345), the 702 new registers in them | tests/netlist/run scan, check_floorplan (62 of 62), on the unrepaired final netlist |
 | Insertion delay at ss, clk_core | at most 3.2 ns | 3.115 ns | not yet measured (3.188 ns on placement parasitics, 3.134 before the patch) | make clock-reports |
 | Routing, DRC, LVS | clean | clean | clean: 0 router violations, DRC and LVS pass | signoff routing, drc, lvs |
 | Global route overflow | none | none | none | ECO repair stage |
@@ -144,8 +144,8 @@ Weaknesses found and not mended, outside the pending rows:
   309,613 around the merger, so every signal net is routed again. Its 702
   new registers are scan flops put into the existing chains (140 or 141 in
   the middle of each clk_core chain, run 11), so each clk_core chain is
-  about 140 registers longer; release 1.1's chains have not yet been
-  flushed by the scan shift simulation, which runs on its final database.
+  about 140 registers longer (the scan shift simulation passes all eight
+  chains on run 11's final netlist, before its post-route repair).
 - The sort window's 1,449 registers stay exempt from the rtl check's
   register pairing ([[retimed]]) in both releases: synthesis widens its
   two entry arrays into eight-entry words and renames every bit, and the
