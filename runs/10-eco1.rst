@@ -189,3 +189,6 @@ questions for that run:
 The placement of the patched database (after the repairs, before routing):
 
 .. image:: eco1-placement.png
+
+Run 11 (runs/11-eco1-scan.rst) continues from here, with the new registers
+on the scan chains.

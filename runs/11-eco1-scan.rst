@@ -240,4 +240,8 @@ passes 62 of 62: chains of 748, 749, 1,172, 1,172, 1,173, 1,109, 1,174 and
 Release 1.0's final database passes 62 of 62 as well. The scan shift
 simulation (``tests/netlist/run scan``) on this run's final netlist
 passes all eight chains (8 passed, 0 failed, 108 s): each chain's first
-bit comes out after as many shifts as it has registers.
+bit comes out after as many shifts as it has registers. The four-state
+run (5 of 5 phases with no unknown control output) and the zero-delay
+clock controller run (30 of 30) pass on the same netlist. Insertion delay
+tables, views and the timed clock controller run need the views, which
+were not made from this database.

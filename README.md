@@ -72,6 +72,7 @@ bound in the reference model drops the same 480). The case that release
 | Synthesized cells | at most 111,000 | 51,517 | 59,605 | signoff size |
 | Power on the workload | -- | 103.6 mW at tt | 108.2 mW at tt (estimate) | signoff power |
 | Scan chains on the final netlist | 8, every bit through | 8 of 8 | 8 of 8 (748, 749, 1,172, 1,172, 1,173, 1,109, 1,174, 345), the 702 new registers in them | tests/netlist/run scan, check_floorplan (62 of 62), on the unrepaired final netlist |
+| Four-state run / clock controllers, zero-delay netlist | 5 phases / 30 checks | 5 of 5 / 30 of 30 | 5 of 5 / 30 of 30, on the unrepaired final netlist | tests/netlist/run xsim, occ |
 | Insertion delay at ss, clk_core | at most 3.2 ns | 3.115 ns | not yet measured (3.188 ns on placement parasitics, 3.134 before the patch) | make clock-reports |
 | Routing, DRC, LVS | clean | clean | clean: 0 router violations, DRC and LVS pass | signoff routing, drc, lvs |
 | Global route overflow | none | none | none | ECO repair stage |
