@@ -20,7 +20,8 @@ unit, with a legend.
 ## Release 1.1 (functional ECO 1)
 
 Release 1.1 is release 1.0's final database with two functional changes
-patched in by a scripted ECO (`eco/`, runs/10-eco1.rst): the merger's
+patched in by a scripted ECO (`eco/`, runs/10-eco1.rst and
+runs/11-eco1-scan.rst): the merger's
 release bound now follows the open regions while a walk runs (plan
 5.11.1), and RD_DROPS counts the FIFO entries that a read-side reset
 flushes (plan 4.5). The frozen tree (`rtl/`, `tb/`, `tests/`) stays
@@ -39,7 +40,11 @@ fails antenna (202 nets), electrical (50 pins over the slew limit at ss),
 slack (setup -0.956 ns at ss in the new release-bound logic; hold met) and
 clocks (clock pin slew at tt 150.6 ps against 150 ps), with no record row
 yet. Extraction reads the new logic 0.5 to 0.6 ns slower than the
-global-route estimate that the repair before routing aimed at.
+global-route estimate that the repair before routing aimed at. So `make
+eco1-gds`, and the ECO half of `make signoff`, stop in release 1.0's ECO
+stage on a clean checkout; run 11's final database and GDS were made by
+hand from the routed database (FINAL_FROM=eco1_5_route), to sign off all
+that does not depend on that repair.
 
 Release 1.1's figures below come from run 11: the stages ran in a clean
 clone of commit `b36c0bd` (the diode stage of `0e3e35e` by hand, with its
