@@ -43,8 +43,8 @@ yet. Extraction reads the new logic 0.5 to 0.6 ns slower than the
 global-route estimate that the repair before routing aimed at. So `make
 eco1-gds`, and the ECO half of `make signoff`, stop in release 1.0's ECO
 stage on a clean checkout; run 11's final database and GDS were made by
-hand from the routed database (FINAL_FROM=eco1_5_route), to sign off all
-that does not depend on that repair.
+hand from the routed database (FINAL_FROM=eco1_5_route), to run the
+sign-off command and the own checks on it.
 
 Release 1.1's figures below come from run 11: the stages ran in a clean
 clone of commit `b36c0bd` (the diode stage of `0e3e35e` by hand, with its
