@@ -13,11 +13,12 @@ of the crash after the detailed route, and ran the sign-off command on the
 routed database without its post-route repair, since release 1.0's ECO
 stage stopped on that database. Release 1.1 is not signed off.
 
-The stages ran in a clean clone of commit ``b36c0bd`` (patch to route,
-with the route stage script of commit ``e81ba09``, which saved the
-detailed route before its antenna rounds), with the diode stage of commit
-``0e3e35e`` run by hand on the saved detailed route (the same command as
-its make rule), and with release 1.0's database of run 9 as the start.
+The stages from the patch to the detailed route ran in a clean clone whose
+files were those of commit ``b36c0bd`` (its route stage script saved the
+detailed route before its antenna rounds), the diode stage of commit
+``0e3e35e`` ran by hand on the saved detailed route (the same command as
+its make rule), and release 1.0's final database of run 9, rebuilt in run
+10, was the start.
 
 1 Changes before the run
 ========================
