@@ -5,12 +5,11 @@
 
 # The patch stage's sweep removes the diodes of dead nets, which leaves gaps
 # in the diodes' names (ANTENNA_1 to ANTENNA_1796 for 1,776 diodes in run
-# 11). repair_antennas names a new diode from the count of those it finds,
-# and on a name that is taken it stopped on signal 11 in setDiodeLoc, just
-# after the detailed route (runs 10 and 11). The diodes are therefore
-# numbered again from 1, in the order of their old numbers. The antenna
-# rounds are then release 1.0's ECO stage's (flow/eco.tcl), which repairs
-# the routed database.
+# 11). The first antenna repair after the detailed route stopped on signal
+# 11 in setDiodeLoc in runs 10 and 11, which fits a new diode's name (from
+# the count of diodes) being taken, so the diodes are numbered again from
+# 1, in the order of their old numbers. The antenna rounds are then release
+# 1.0's ECO stage's, which repairs the routed database.
 source $::env(FLOW_DIR)/common.tcl
 
 read_libraries

@@ -90,14 +90,15 @@ the first antenna repair stopped on signal 11, as in run 10:
 
 The patch stage's sweep removes the antenna diodes of dead nets (20 of
 them), which leaves 1,776 diodes named ANTENNA_1 to ANTENNA_1796.
-repair_antennas names a new diode from the count of those it finds, so its
-first name was taken, the new cell was not made, and setDiodeLoc read its
-box. A stage of its own (eco/eco1_diodes.tcl) now numbers the diodes again
-from 1 after the detailed route, and the route stage leaves the antenna
-rounds to the ECO stage, as release 1.0's route stage's results are left
-to its ECO stage. The cause is read from the crash's stack and the names in
-the database; the repair that follows the renumbering has not yet run to
-its end (section 4).
+If repair_antennas names a new diode from the count of those it finds,
+its first name (ANTENNA_1777) is taken, the new cell is not made, and
+setDiodeLoc reads the box of a cell that does not exist, which is where the
+stack ends. This cause is inferred from the stack and the names in the
+database; the tool's source was not read, and no antenna repair has yet
+run after the renumbering (section 4). A stage of its own
+(eco/eco1_diodes.tcl) now numbers the diodes again from 1 after the
+detailed route, and the route stage leaves the antenna rounds to the ECO
+stage, which runs the same rounds after its repairs.
 
 4 Release 1.0's ECO stage on the routed database
 ================================================
