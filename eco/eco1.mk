@@ -156,7 +156,8 @@ $(ECO_STAMPS)/eco1_5_diodes: FORCE $(ECO_STAMPS)/eco1_5_route
 	@scripts/stamp $@ $(ECO_STAMPS)/eco1_5_route eco/eco1_diodes.tcl
 
 $(ECO_STAMPS)/5_3_eco: FORCE $(ECO_STAMPS)/eco1_5_diodes
-	@scripts/stamp $@ $(ECO_STAMPS)/eco1_5_diodes flow/extract.tcl flow/eco.tcl
+	@scripts/stamp $@ $(ECO_STAMPS)/eco1_5_diodes flow/extract.tcl eco/eco1_clock_leaves.tcl eco/eco1_eco.tcl \
+	  sdc/aizawl_msd_func.sdc
 
 $(ECO_STAMPS)/6_final: FORCE $(ECO_STAMPS)/5_3_eco
 	@scripts/stamp $@ $(ECO_STAMPS)/5_3_eco flow/final.tcl
@@ -187,26 +188,33 @@ $(ECO_PNR)/eco1_5_route_drt.odb: $(ECO_STAMPS)/eco1_5_route $(ECO_PNR)/eco1_4_ca
 	PNR_DIR=$(ECO_PNR) FLOW_DIR=flow THREADS=$(ROUTE_THREADS) ECO_FROM=eco1_4_capture ECO_TO=eco1_5_route_drt \
 	  SDC_FILE=sdc/aizawl_msd_func.sdc $(OPENROAD) -log $(ECO_PNR)/eco1_5_route.log eco/eco1_route.tcl
 
-# The antenna diodes numbered again, before release 1.0's ECO stage repairs
-# antennas (eco/eco1_diodes.tcl says why)
+# The antenna diodes numbered again, before the ECO stage repairs antennas
+# (eco/eco1_diodes.tcl says why)
 $(ECO_PNR)/eco1_5_route.odb: $(ECO_STAMPS)/eco1_5_diodes $(ECO_PNR)/eco1_5_route_drt.odb
 	PNR_DIR=$(ECO_PNR) FLOW_DIR=flow ECO_FROM=eco1_5_route_drt ECO_TO=eco1_5_route \
 	  $(OPENROAD) -log $(ECO_PNR)/eco1_5_diodes.log eco/eco1_diodes.tcl
 
-# Release 1.0's ECO stage then repairs the routed database on its own
-# extraction, as it did release 1.0's (flow/eco.tcl, which reads the route
-# stage's database and markers under their release 1.0 names)
+# The ECO stage repairs the routed database on its extraction
+# (eco/eco1_eco.tcl says how it differs from release 1.0's flow/eco.tcl),
+# after the clock leaves near the typical corner's clock-pin slew limit are
+# listed (eco/eco1_clock_leaves.tcl, 10 ps under the 0.15 ns limit). Like
+# release 1.0's, the stage runs a second time, with the nets of the listed
+# pins unrouted, when the detailed route stops on a pin without access.
+ECO_LEAF_SLEW_NS = 0.140
+
 $(ECO_PNR)/5_3_eco.odb: $(ECO_STAMPS)/5_3_eco $(ECO_PNR)/eco1_5_route.odb
-	cp $(ECO_PNR)/eco1_5_route.odb $(ECO_PNR)/5_2_route.odb
-	cp $(ECO_PNR)/eco1_route_drc.rpt $(ECO_PNR)/5_2_route_drc.rpt
 	for corner in ss ff; do \
-	  PNR_DIR=$(ECO_PNR) THREADS=$(THREADS) EXTRACT_STAGE=5_2_route EXTRACT_CORNER=$$corner \
-	    $(OPENROAD) -log $(ECO_PNR)/5_2_route_extract_$$corner.log flow/extract.tcl || exit 1; \
+	  PNR_DIR=$(ECO_PNR) THREADS=$(THREADS) EXTRACT_STAGE=eco1_5_route EXTRACT_CORNER=$$corner \
+	    $(OPENROAD) -log $(ECO_PNR)/eco1_5_route_extract_$$corner.log flow/extract.tcl || exit 1; \
 	done
+	$(ECO_ENV) ECO_FROM=eco1_5_route LEAF_SLEW_NS=$(ECO_LEAF_SLEW_NS) SDC_FILE=sdc/aizawl_msd_func.sdc \
+	  $(OPENROAD) -log $(ECO_PNR)/eco1_clock_leaves.log eco/eco1_clock_leaves.tcl
 	rm -f $(ECO_PNR)/eco_no_access.txt
-	PNR_DIR=$(ECO_PNR) SDC_FILE=sdc/aizawl_msd_func.sdc THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(ECO_PNR)/5_3_eco.log flow/eco.tcl || \
+	PNR_DIR=$(ECO_PNR) FLOW_DIR=flow THREADS=$(ROUTE_THREADS) ECO_FROM=eco1_5_route ECO_MARKERS=eco1_route_drc.rpt \
+	  SDC_FILE=sdc/aizawl_msd_func.sdc $(OPENROAD) -log $(ECO_PNR)/5_3_eco.log eco/eco1_eco.tcl || \
 	  { test -s $(ECO_PNR)/eco_no_access.txt && \
-	    PNR_DIR=$(ECO_PNR) SDC_FILE=sdc/aizawl_msd_func.sdc THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(ECO_PNR)/5_3_eco_again.log flow/eco.tcl; }
+	    PNR_DIR=$(ECO_PNR) FLOW_DIR=flow THREADS=$(ROUTE_THREADS) ECO_FROM=eco1_5_route ECO_MARKERS=eco1_route_drc.rpt \
+	      SDC_FILE=sdc/aizawl_msd_func.sdc $(OPENROAD) -log $(ECO_PNR)/5_3_eco_again.log eco/eco1_eco.tcl; }
 
 $(ECO_PNR)/6_final.odb: $(ECO_STAMPS)/6_final $(ECO_PNR)/5_3_eco.odb
 	PNR_DIR=$(ECO_PNR) THREADS=$(THREADS) FINAL_FROM=5_3_eco $(OPENROAD) -log $(ECO_PNR)/6_final.log flow/final.tcl
