@@ -2,17 +2,23 @@
 # eco1_eco.tcl  Functional ECO 1: scripted fixes on the routed database
 # ----------------------------------------------------------------------------
 
-# Release 1.0's ECO stage (flow/eco.tcl) routes the whole design globally
-# before its incremental mode. On ECO 1's routed database that global route
-# read 53 wired nets as partly routed (EST-0026) and repair_design stopped
-# on one of them (RSZ-0074, run 11), and rerouting those nets globally gave
-# an estimate 3 ns away from the extraction. This stage therefore times on
-# the extracted parasitics alone: the repairs resize and buffer on the
-# route stage's SPEF (nets that they create fall back to the wire load
-# model, EST-0027), and the incremental global router works from the guides
-# stored with the routed database. The rest (locking, the wires that are
-# rerouted, trunk nets, the detailed route and its pins without access,
-# antenna rounds, notches at SRAM pins) is release 1.0's ECO stage.
+# Release 1.0's ECO stage (flow/eco.tcl) routes the whole design globally,
+# estimates on those routes and repairs in the router's incremental mode.
+# On ECO 1's routed database that global route read 49 wired nets as open
+# and repair_design stopped on one of them (RSZ-0074, run 11). Repairing
+# on the extraction alone and then routing the changes in incremental
+# mode did not serve either: the incremental router spent over 20 minutes
+# in its maze stage around the merger, and in a trial the detailed route
+# then had 32,475 markers by 80% of its first pass.
+#
+# So this stage repairs on the extracted parasitics alone (resizing and
+# buffering on the route stage's SPEF; nets that the repairs create fall
+# back to the wire load model, EST-0027), removes the wires of the nets it
+# changes, and only then routes the whole design globally, where the
+# router keeps the wired nets and routes the rest around them, as the
+# route stage did. The rest (locking, the wires that are rerouted, trunk
+# nets, the detailed route and its pins without access, antenna rounds,
+# notches at SRAM pins) is release 1.0's ECO stage.
 source $::env(FLOW_DIR)/common.tcl
 
 set from $::env(ECO_FROM)
@@ -81,7 +87,7 @@ puts [format "Extracted at ss: setup WNS %.3f ns, %d pins over the slew limit" $
 # Router state
 # ============================================================================
 
-# The global route stage's adjustments, for the nets that are routed again
+# The route stage's adjustments, for the global route after the repairs
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.10
@@ -93,8 +99,6 @@ foreach net [$block getNets] {
     set pins_before([$net getName]) [net_pins $net]
   }
 }
-
-global_route -start_incremental
 
 # Cells already placed stay where they are; only new and resized ones are
 # legalized
@@ -233,7 +237,6 @@ foreach net [$block getNets] {
 puts "Rerouting $rerouted nets"
 
 if {$rerouted == 0 && ![check_antennas]} {
-  global_route -end_incremental -congestion_report_file $pnr_dir/congestion_eco.rpt
   puts "ECO: nothing to reroute"
   save_stage 5_3_eco
   exit
@@ -256,7 +259,7 @@ foreach net [$block getNets] {
   }
 }
 puts "Routing $trunk_nets trunk-rule nets afresh"
-global_route -end_incremental -congestion_report_file $pnr_dir/congestion_eco.rpt
+global_route -congestion_iterations 50 -congestion_report_file $pnr_dir/congestion_eco.rpt
 
 # ============================================================================
 # Detailed route of the changes
