@@ -155,9 +155,12 @@ $(ECO_STAMPS)/eco1_5_route: FORCE $(ECO_STAMPS)/eco1_4_capture
 $(ECO_STAMPS)/eco1_5_diodes: FORCE $(ECO_STAMPS)/eco1_5_route
 	@scripts/stamp $@ $(ECO_STAMPS)/eco1_5_route eco/eco1_diodes.tcl
 
-$(ECO_STAMPS)/5_3_eco: FORCE $(ECO_STAMPS)/eco1_5_diodes
+$(ECO_STAMPS)/eco1_6_repair: FORCE $(ECO_STAMPS)/eco1_5_diodes
 	@scripts/stamp $@ $(ECO_STAMPS)/eco1_5_diodes flow/extract.tcl eco/eco1_clock_leaves.tcl eco/eco1_eco.tcl \
 	  sdc/aizawl_msd_func.sdc
+
+$(ECO_STAMPS)/5_3_eco: FORCE $(ECO_STAMPS)/eco1_6_repair
+	@scripts/stamp $@ $(ECO_STAMPS)/eco1_6_repair eco/eco1_reroute.tcl
 
 $(ECO_STAMPS)/6_final: FORCE $(ECO_STAMPS)/5_3_eco
 	@scripts/stamp $@ $(ECO_STAMPS)/5_3_eco flow/final.tcl
@@ -194,27 +197,33 @@ $(ECO_PNR)/eco1_5_route.odb: $(ECO_STAMPS)/eco1_5_diodes $(ECO_PNR)/eco1_5_route
 	PNR_DIR=$(ECO_PNR) FLOW_DIR=flow ECO_FROM=eco1_5_route_drt ECO_TO=eco1_5_route \
 	  $(OPENROAD) -log $(ECO_PNR)/eco1_5_diodes.log eco/eco1_diodes.tcl
 
-# The ECO stage repairs the routed database on its extraction
+# The repair stage repairs the routed database on its extraction
 # (eco/eco1_eco.tcl says how it differs from release 1.0's flow/eco.tcl),
 # after the clock leaves near the typical corner's clock-pin slew limit are
-# listed (eco/eco1_clock_leaves.tcl, 10 ps under the 0.15 ns limit). Like
-# release 1.0's, the stage runs a second time, with the nets of the listed
-# pins unrouted, when the detailed route stops on a pin without access.
+# listed (eco/eco1_clock_leaves.tcl, 10 ps under the 0.15 ns limit), and
+# leaves the nets that it changes without wires.
 ECO_LEAF_SLEW_NS = 0.140
 
-$(ECO_PNR)/5_3_eco.odb: $(ECO_STAMPS)/5_3_eco $(ECO_PNR)/eco1_5_route.odb
+$(ECO_PNR)/eco1_6_repair.odb: $(ECO_STAMPS)/eco1_6_repair $(ECO_PNR)/eco1_5_route.odb
 	for corner in ss ff; do \
 	  PNR_DIR=$(ECO_PNR) THREADS=$(THREADS) EXTRACT_STAGE=eco1_5_route EXTRACT_CORNER=$$corner \
 	    $(OPENROAD) -log $(ECO_PNR)/eco1_5_route_extract_$$corner.log flow/extract.tcl || exit 1; \
 	done
 	$(ECO_ENV) ECO_FROM=eco1_5_route LEAF_SLEW_NS=$(ECO_LEAF_SLEW_NS) SDC_FILE=sdc/aizawl_msd_func.sdc \
 	  $(OPENROAD) -log $(ECO_PNR)/eco1_clock_leaves.log eco/eco1_clock_leaves.tcl
+	$(ECO_ENV) ECO_FROM=eco1_5_route ECO_TO=eco1_6_repair ECO_MARKERS=eco1_route_drc.rpt SDC_FILE=sdc/aizawl_msd_func.sdc \
+	  $(OPENROAD) -log $(ECO_PNR)/eco1_6_repair.log eco/eco1_eco.tcl
+
+# The route stage routes them (eco/eco1_reroute.tcl). Like release 1.0's
+# ECO stage, it runs a second time, with the nets of the listed pins
+# unrouted, when the detailed route stops on a pin without access.
+ECO_REROUTE = PNR_DIR=$(ECO_PNR) FLOW_DIR=flow THREADS=$(ROUTE_THREADS) ECO_FROM=eco1_6_repair \
+              SDC_FILE=sdc/aizawl_msd_func.sdc $(OPENROAD)
+
+$(ECO_PNR)/5_3_eco.odb: $(ECO_STAMPS)/5_3_eco $(ECO_PNR)/eco1_6_repair.odb
 	rm -f $(ECO_PNR)/eco_no_access.txt
-	PNR_DIR=$(ECO_PNR) FLOW_DIR=flow THREADS=$(ROUTE_THREADS) ECO_FROM=eco1_5_route ECO_MARKERS=eco1_route_drc.rpt \
-	  SDC_FILE=sdc/aizawl_msd_func.sdc $(OPENROAD) -log $(ECO_PNR)/5_3_eco.log eco/eco1_eco.tcl || \
-	  { test -s $(ECO_PNR)/eco_no_access.txt && \
-	    PNR_DIR=$(ECO_PNR) FLOW_DIR=flow THREADS=$(ROUTE_THREADS) ECO_FROM=eco1_5_route ECO_MARKERS=eco1_route_drc.rpt \
-	      SDC_FILE=sdc/aizawl_msd_func.sdc $(OPENROAD) -log $(ECO_PNR)/5_3_eco_again.log eco/eco1_eco.tcl; }
+	$(ECO_REROUTE) -log $(ECO_PNR)/5_3_eco.log eco/eco1_reroute.tcl || \
+	  { test -s $(ECO_PNR)/eco_no_access.txt && $(ECO_REROUTE) -log $(ECO_PNR)/5_3_eco_again.log eco/eco1_reroute.tcl; }
 
 $(ECO_PNR)/6_final.odb: $(ECO_STAMPS)/6_final $(ECO_PNR)/5_3_eco.odb
 	PNR_DIR=$(ECO_PNR) THREADS=$(THREADS) FINAL_FROM=5_3_eco $(OPENROAD) -log $(ECO_PNR)/6_final.log flow/final.tcl
