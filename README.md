@@ -217,7 +217,9 @@ design, bench, coverage and mutants, applies the ECO's patches to a copy
 of the tree and runs `signoff` on its lock, design and bench, its bench with
 release_in_walk and its FIFO reset runs, synthesizes, runs the flow through
 placement with scan, runs `signoff --early` on the placed database and
-holds it to the floorplan and scan targets. Other targets:
+holds it to the floorplan and scan targets. The function and ECO steps run
+as one group beside synthesis and placement, each group with its own log
+and tally; a group that leaves no tally fails the run. Other targets:
 
 | Target | Does |
 |---|---|
