@@ -16,7 +16,11 @@ after it stopped on signal 11 before the route was saved; its starred figures ar
 (hold at ff in func). Run 11 (the same ECO with its new registers on the
 scan chains) was routed and signed off without its post-route repair, on
 which release 1.0's ECO stage stopped; its figures are the sign-off
-command's on that database.
+command's on that database. Run 12 rebuilt release 1.0 (to run 9's figures)
+and the ECO from a clean checkout on a new machine, with the ECO's own
+repair and route stages after its detailed route; it was recorded with
+that detailed route still running, so its starred figures are those of
+the func repair on global routes, equal to run 11's.
 
 ===  ========================  ================  =========  ========  ==========  ========  =====  ==============
 Run  Record                    Stage reached     WNS (ns)   TNS (ns)  Hold (ns)   Overflow  DRC    Cell area
@@ -32,4 +36,5 @@ Run  Record                    Stage reached     WNS (ns)   TNS (ns)  Hold (ns) 
 9    09-late-sinks             sign-off          +0.078     0.00      +0.034      0         0      0.518 mm2
 10   10-eco1                   global route      -0.555 *   -79.57 *  +0.098 *    0         --     --
 11   11-eco1-scan              sign-off          -0.956     -106.6    +0.044      0         0      0.585 mm2
+12   12-eco1-repair            detailed route    -0.418 *   -45.22 *  +0.113 *    0         --     --
 ===  ========================  ================  =========  ========  ==========  ========  =====  ==============

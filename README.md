@@ -28,32 +28,43 @@ flushes (plan 4.5). The frozen tree (`rtl/`, `tb/`, `tests/`) stays
 release 1.0's, and `make signoff` builds release 1.0 and then the ECO.
 
 **Release 1.1 is not signed off.** Its RTL and tests pass on the patched
-tree, and run 11 (runs/11-eco1-scan.rst) patched, repaired and routed its
+tree. Run 11 (runs/11-eco1-scan.rst) patched, repaired and routed its
 database with 0 router violations, its 702 new registers scan flops in the
-existing chains. Release 1.0's ECO stage, which repairs antennas, slew and
-setup on the routed database, stopped on its first repair (RSZ-0074: the
-global router reads the wires of 53 nets as reaching only some of their
-pins, though sign-off's routing check finds every net whole). The sign-off
-command on the routed database without that repair passes 25 checks (among
-them rtl, equiv, frozen, crossings, gatesim, routing, DRC and LVS) and
-fails antenna (202 nets), electrical (50 pins over the slew limit at ss),
-slack (setup -0.956 ns at ss in the new release-bound logic; hold met) and
-clocks (clock pin slew at tt 150.6 ps against 150 ps), with no record row
-yet. Extraction reads the new logic 0.5 to 0.6 ns slower than the
-global-route estimate that the repair before routing aimed at. So `make
-eco1-gds`, and the ECO half of `make signoff`, stop in release 1.0's ECO
-stage on a clean checkout; run 11's final database and GDS were made by
-hand from the routed database (FINAL_FROM=eco1_5_route), to run the
-sign-off command and the own checks on it.
+existing chains; release 1.0's ECO stage, which repairs antennas, slew and
+setup on the routed database, stopped on its first repair there (RSZ-0074:
+the global router reads the wires of 53 nets as reaching only some of
+their pins, though sign-off's routing check finds every net whole). The
+sign-off command on that routed database without the repair passes 25
+checks (among them rtl, equiv, frozen, crossings, gatesim, routing, DRC
+and LVS) and fails antenna (202 nets), electrical (50 pins over the slew
+limit at ss), slack (setup -0.956 ns at ss in the new release-bound logic;
+hold met) and clocks (clock pin slew at tt 150.6 ps against 150 ps), with
+no record row yet. Extraction reads the new logic 0.5 to 0.6 ns slower
+than the global-route estimate that the repair before routing aimed at.
 
-Release 1.1's figures below come from run 11: the stages ran in a clean
-clone of commit `b36c0bd` (the diode stage of `0e3e35e` by hand, with its
-make rule's command), the sign-off on its routed database in a second
-clone; the RTL rows come from the ECO's configuration and own targets run
-on the same patched tree (run 10, and the sign-off run of run 11, which
-repeats them). Release 1.0 was rebuilt from a clean checkout by `make gds
-views` in run 10: SIGNOFF PASS with 28 checks, every figure equal to run
-9's, runs/signoff.csv unchanged, and every own check passed.
+The ECO therefore has two stages of its own after the route in place of
+release 1.0's ECO stage: a repair on the extracted parasitics, which also
+makes the clock leaves near the typical corner's clock-pin slew limit
+clkinv_16 and removes the wires of the nets it changes
+(`eco/eco1_eco.tcl`), and a route of the whole design around the wired
+nets with the antenna rounds (`eco/eco1_reroute.tcl`). Run 12
+(runs/12-eco1-repair.rst) rebuilt release 1.0 and the ECO from a clean
+checkout of commit `03db977` on a new machine: release 1.0 to run 9's figures, and the ECO's
+stages to its detailed route with every figure equal to run 11's; the
+repair stage had not yet started when run 12 was recorded. The route stage
+has not yet run on a clean checkout, so `make eco1-gds`, and the ECO half
+of `make signoff`, are not yet known to reach a final database; the
+sign-off figures of release 1.1 below are still run 11's.
+
+Release 1.1's figures below come from run 11 unless marked: the stages ran
+in a clean clone of commit `b36c0bd` (the diode stage of `0e3e35e` by hand,
+with its make rule's command), the sign-off on its routed database in a
+second clone; the RTL rows come from the ECO's configuration and own
+targets run on the same patched tree (run 10, and the sign-off run of run
+11, which repeats them). Release 1.0 was rebuilt from a clean checkout in
+run 12 (`make gds views`, then the sign-off command with `--record`):
+SIGNOFF PASS with 29 checks, every figure equal to run 9's,
+runs/signoff.csv unchanged.
 
 Two changes from the plan as asked: the ECO reroutes every signal net,
 since the new nets alone overflowed global routing among release 1.0's
@@ -137,7 +148,7 @@ Every row of signoff/pending is listed below with its reason.
 
 | Row | Reason |
 |---|---|
-| eco1_signoff | Release 1.1 is not signed off. Run 11 routed the ECO's database with 0 router violations, but release 1.0's ECO stage stopped on its first repair (RSZ-0074: the global router reads 53 nets' wires as reaching only some of their pins), so antennas, slew and setup are unrepaired. On that database the sign-off command fails antenna (202 nets), electrical (50 pins over the slew limit at ss), slack (setup -0.956 ns at ss in the new release-bound logic, which extraction reads 0.5 ns slower than the global-route estimate that the repair before routing aimed at) and clocks (clock pin slew at tt 150.6 ps against 150 ps), and has no record row; 25 checks pass (runs/11-eco1-scan.rst). |
+| eco1_signoff | Release 1.1 is not signed off. Run 11 routed the ECO's database with 0 router violations, but release 1.0's ECO stage stopped on its first repair (RSZ-0074: the global router reads 53 nets' wires as reaching only some of their pins), so antennas, slew and setup were unrepaired. On that database the sign-off command fails antenna (202 nets), electrical (50 pins over the slew limit at ss), slack (setup -0.956 ns at ss in the new release-bound logic, which extraction reads 0.5 ns slower than the global-route estimate that the repair before routing aimed at) and clocks (clock pin slew at tt 150.6 ps against 150 ps), and has no record row; 25 checks pass (runs/11-eco1-scan.rst). The ECO now has its own repair stage on extraction and route stage in place of release 1.0's ECO stage; run 12 (runs/12-eco1-repair.rst) has not yet taken the route stage to its end from a clean checkout. |
 | window_release_bound | Release 1.0 does not raise the release bound during a walk (release_in_walk: 177 of 201 regions dropped); release 1.1 does (none dropped). table_fill drops 480 in both, as many as an exact bound does in the reference model: eight regions with older keys stay open to the end of its walk. Review findings E8 (a full window drops the region the others wait for) and E9 (a region joined across the index on one track holds that track's singles for a walk) stay open. |
 | merge_limit | More than eight merges in one walk are refused and counted in JOIN_LIMITS. |
 | mutant_survivors | Survivor 111 (pad_walk loaded in every idle cycle) is proved equal by `make mutant-proofs` at every other merger output and, with each copy's region table and a model of the SRAM inside the check, at the table words. The insert word and key toward the sort window are compared only with insert_valid, and that the window reads them only then rests on reading the RTL; a proof with the window at depth 24 did not finish in 20 minutes. Survivor 108 is proved equal; the sign-off's mutant check counts both as equivalent. Release 1.1's draw leaves survivor 110 (walk_start stuck at 1 where pad_walk is loaded), the same change to pad_walk: `make eco1-mutant-proofs` proves it equal on release 1.1's merger to the same extent (with and without the region table; the window side rests on reading the RTL), and `make eco1-mutant-proofs-case` rejects three unequal copies. |
@@ -161,9 +172,16 @@ Weaknesses found and not mended, outside the pending rows:
 - Release 1.1's new logic reads 0.5 to 0.6 ns slower on extraction than on
   the global-route estimate (worst path -0.956 against -0.323 ns, run 11),
   so the repair before routing, which aims at the estimate, stops short;
-  release 1.0's ECO stage, which would repair it on extraction, stops on
-  RSZ-0074 on this database (the global router reads 53 nets' wires as
-  reaching only some of their pins). Both are open in the eco1_signoff row.
+  release 1.0's ECO stage stopped on RSZ-0074 on this database (the global
+  router reads 53 nets' wires as reaching only some of their pins). The
+  ECO's own repair stage on extraction replaces it for the ECO; it does not
+  time the nets it creates on real wires (they fall back to the wire load
+  model), and its route stage has not yet run to its end from a clean
+  checkout (run 12). Open in the eco1_signoff row.
+- The ECO's route stage routes the whole design globally with overflow
+  of one or two tracks in about 500 global cells around the merger
+  (trials on run 11's database), which the detailed router has to settle;
+  whether it does, and how long it takes, is not yet known.
 
 - The global route stage's repair after antenna repair does not converge:
   each full reroute gives other nets new antenna diodes (95 pins over the
@@ -240,9 +258,15 @@ and tally; a group that leaves no tally fails the run. Other targets:
 | `make eco1-mutant-proofs`, `make eco1-mutant-proofs-case` | release 1.1: the surviving merger mutants proved equal on its merger, and three unequal copies that the proofs reject |
 | `make signoff` | every result from the committed files: release 1.0 with the sign-off command (`--record`) and the own checks, then the ECO with its sign-off and own checks |
 
-The build folder takes about 6 GB with a sign-off run; a full `make
-signoff` takes about four hours at the pinned thread counts (four, and
-eight for detailed routing and the ECO stage).
+The build folder takes about 6 GB with a sign-off run. In run 12, at the
+pinned thread counts (four, three for the ECO's patch stage, and eight for
+detailed routing and the ECO stages), release 1.0's layout took 2 hours 36
+minutes from a clean checkout, its views 11 minutes and its sign-off run 49 minutes (at -j 4, beside
+the ECO's stages), and
+the ECO's stages from the patch to the end of its detailed route about 2
+hours 15 minutes; the ECO's repair and route stages after it have not yet
+run to their end from a clean checkout, so a full `make signoff` takes
+over six hours.
 
 ## Layout
 
