@@ -12,7 +12,8 @@ antennas, slew and setup were left unrepaired. This run replaces that
 stage, for the ECO only, by two stages of its own, and rebuilt release 1.0
 and the ECO from a clean checkout on a new machine (the build folder of
 run 11 was lost with the old one). Release 1.1 is not signed off: the run
-reached the tenth pass of the ECO's detailed route (its figures equal run 11's).
+reached the 15th pass of the ECO's detailed route, every figure before it
+equal to run 11's.
 
 1 Changes before the run
 ========================
@@ -106,8 +107,13 @@ The sign-off command gives SIGNOFF PASS with 29 checks (not applicable:
 frozen, rebuilt, levels, faults, record), setup +0.078 ns, hold +0.034
 ns, 103.57 mW, 51,517 synthesized cells, and runs/signoff.csv is
 unchanged by ``--record``: release 1.0 rebuilds to run 9's figures.
-``make -k own-checks`` then ran on it beside the ECO's stages (section 6
-gives its end).
+``make -k own-checks`` then ran on it beside the ECO's stages and passed
+(10:17 to 11:20): check_floorplan 62 of 62, scan shift 8 of 8 chains,
+four-state run 5 of 5, clock controllers 30 of 30 on the final netlist and
+32 of 32 timed at RTL, ss and ff, insertion table within every cap
+(clk_core 3.115 ns at ss, skew 0.495 ns), FIFO one-side resets 2,560 of
+2,560, the mutant proofs (forward_full, pad_walk, pad_walk_table), and
+every bad case rejected.
 
 3 ECO stages to the detailed route
 ==================================
@@ -116,10 +122,10 @@ The patched tree's synthesis and the cones were made by their make rules
 beside release 1.0's flow; ``make eco1-gds`` started when release 1.0's
 GDS was written (09:15) and ran the patch stage, the repair passes per
 mode and the detailed route, with release 1.0's views, sign-off run and
-own checks beside it. Every figure repeats run 11's:
+own checks beside it. Every figure that run 11's record gives repeats:
 
 =====================================================  ======================================
-Figure                                                 Run 12 (equal to run 11)
+Figure                                                 Run 12 (run 11 the same)
 =====================================================  ======================================
 Cones: merger / FIFO                                   700 new, 47 changed, 63 removed
                                                        registers, 9,669 cells / 2 new, 37
@@ -133,19 +139,23 @@ Func repair on global routes                           838 cells added, 835 resi
                                                        WNS -5.121 to -0.418 ns at ss, hold
                                                        +0.113 ns at ff
 Shift / capture hold passes                            nothing to repair (+0.066 / +0.069 ns)
-Detailed route: markers after passes 1, 2, 5, 8        21,858 / 20,553 / 1,350 / 688
+Detailed route: markers after passes 1 and 5          21,858 / 1,350 (later passes: 688
+                                                       after the 8th, 162 after the 14th;
+                                                       run 11's record gives none)
 =====================================================  ======================================
 
 The patch stage took 6 minutes, the repair passes 12, and the detailed
-route started at 09:33 on 8 threads.
+route started at 09:33 on 8 threads. This run made no new layout picture: its
+patch and route repeat run 11's, whose pictures are runs/eco1-placement.png
+and runs/eco1-route.png.
 
 4 Repair stage
 ==============
 
 Not reached at the time of this record: the detailed route was in its
-tenth pass (379 markers) at 11:25, 112 minutes in, against run 11's 110
-minutes to 0 markers with nothing else running; the sign-off run and own
-checks of release 1.0 ran beside it here.
+15th pass (162 markers after the 14th) at 11:50, 137 minutes in, against
+run 11's 110 minutes to 0 markers; the sign-off run and own checks of
+release 1.0, and CI runs, shared the machine with it here.
 
 5 Route stage
 =============

@@ -64,7 +64,7 @@ targets run on the same patched tree (run 10, and the sign-off run of run
 11, which repeats them). Release 1.0 was rebuilt from a clean checkout in
 run 12 (`make gds views`, then the sign-off command with `--record`):
 SIGNOFF PASS with 29 checks, every figure equal to run 9's,
-runs/signoff.csv unchanged.
+runs/signoff.csv unchanged, and `make -k own-checks` passed.
 
 Two changes from the plan as asked: the ECO reroutes every signal net,
 since the new nets alone overflowed global routing among release 1.0's
