@@ -50,8 +50,9 @@ clkinv_16 and removes the wires of the nets it changes
 nets with the antenna rounds (`eco/eco1_reroute.tcl`). Run 12
 (runs/12-eco1-repair.rst) rebuilt release 1.0 and the ECO from a clean
 checkout of commit `03db977` on a new machine: release 1.0 to run 9's figures, and the ECO's
-stages to its detailed route with every figure equal to run 11's; the
-repair stage had not yet started when run 12 was recorded. The route stage
+stages into its detailed route with every figure that run 11's record
+gives; that route was in its 17th pass and not yet converging (263
+markers) when run 12 was recorded, so the repair stage had not started. The route stage
 has not yet run on a clean checkout, so `make eco1-gds`, and the ECO half
 of `make signoff`, are not yet known to reach a final database; the
 sign-off figures of release 1.1 below are still run 11's.
@@ -182,6 +183,9 @@ Weaknesses found and not mended, outside the pending rows:
   of one or two tracks in about 500 global cells around the merger
   (trials on run 11's database), which the detailed router has to settle;
   whether it does, and how long it takes, is not yet known.
+- The ECO's detailed route of the whole block was not converging in run
+  12 after 153 minutes (162 markers after its 14th pass, 263 after its
+  16th), where run 11's record gives 0 in 110 minutes.
 
 - The global route stage's repair after antenna repair does not converge:
   each full reroute gives other nets new antenna diodes (95 pins over the
