@@ -59,7 +59,6 @@ include tests/fifo_reset/targets.mk
 include tests/formal/targets.mk
 include scripts/views/views.mk
 include tests/occ/targets.mk
-include eco/eco1.mk
 
 # ============================================================================
 # CI and sign-off
@@ -106,18 +105,13 @@ own-checks: check-floorplan check-floorplan-case check-floorplan-routed-case net
 # Sign-off
 # ============================================================================
 
-# Every result from the committed files: release 1.0's layout, views,
-# sign-off (which renews runs/signoff.csv) and own checks, then functional
-# ECO 1 on release 1.0's final database, its views, its sign-off and its own
-# checks. Each part runs even when an earlier one failed, and any failure
-# fails the target.
+# Every result from the committed files: the layout, views, sign-off (which
+# renews runs/signoff.csv) and own checks. Each part runs even when an
+# earlier one failed, and any failure fails the target.
 signoff: gds views
 	status=0; \
 	signoff run signoff/aizawl_msd.toml -j 8 --record || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	$(MAKE) --no-print-directory eco1-views || status=1; \
-	signoff run signoff/aizawl_msd_eco1.toml -j 8 --out build/signoff/aizawl_msd_eco1 || status=1; \
-	$(MAKE) --no-print-directory -k eco1-own-checks || status=1; \
 	exit $$status
 
 # Renews runs/signoff.csv from a full run

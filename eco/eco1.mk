@@ -2,10 +2,10 @@
 # eco1.mk  Functional ECO 1 on release 1.0's final database
 # ----------------------------------------------------------------------------
 #
-# The frozen tree (rtl/, tb/, tests/, design.json) stays release 1.0's, and
-# make still builds release 1.0's database from it. The ECO's RTL and test
-# changes are the patches in eco/patches, applied to a copy of the tree in
-# build/eco1/src. That copy is synthesized as release 1.0 was; eco/cone.py
+# These rules run from a checkout of commit 7b4a277, whose tree (rtl/, tb/,
+# tests/, design.json) is release 1.0's and whose Makefile includes this
+# file. The ECO's RTL and test changes are the patches in eco/patches,
+# applied to a copy of the tree in build/eco1/src. That copy is synthesized as release 1.0 was; eco/cone.py
 # takes the patch of each changed unit from the two netlists, and the ECO
 # stages apply it to release 1.0's final database in build/eco1/pnr.
 

@@ -25,7 +25,9 @@ module msd_event_fifo (
   // Each side leaves its reset not ready and holds its pointer at zero. A side becomes ready once it
   // has seen the other side holding, and it holds while it is not ready or while the other side is
   // not ready. Every hold therefore lasts until the other side has seen it, so a short reset on a
-  // slow clock is never missed, and neither side resumes against a pointer not yet cleared.
+  // slow clock is never missed, and neither side resumes against a pointer not yet cleared. The Gray
+  // copy of the read pointer is the one exception, kept through a read-side reset until the write
+  // side holds.
   logic write_ready;
   logic write_hold;
   logic write_blocked;
@@ -88,7 +90,7 @@ module msd_event_fifo (
   // Pointer crossings
   // ==========================================================================
 
-  // A pointer cleared by an asynchronous reset can jump in several Gray bits at once. Each crossing
+  // A pointer cleared by a reset or a hold can jump in several Gray bits at once. Each crossing
   // therefore has one register after its synchronizer (the room flags on the write side), so the
   // jump arrives no earlier than the hold that masks it.
   logic [4:0] write_binary;
@@ -167,8 +169,10 @@ module msd_event_fifo (
   assign write_next   = write_binary + 5'd1;
 
   // Room for the next cycle, from the write pointer that this cycle leaves and the read position
-  // that the next edge loads. A record leaves one entry free for a marker.
-  assign write_following = write_blocked ? 5'd0 : (write_enable ? write_next : write_binary);
+  // that the next edge loads. A record leaves one entry free for a marker. A hold ends with both
+  // pointers at zero, so both flags are set while the write side is blocked. The read position can
+  // reach zero in the same edge as the handshake bit that ends the hold, and is not used then.
+  assign write_following = write_enable ? write_next : write_binary;
   assign used_following  = write_following - read_gray_binary;
 
   always_ff @(posedge clk_write or negedge rst_write_n) begin
@@ -176,8 +180,8 @@ module msd_event_fifo (
       room_record <= 1'b1;
       room_marker <= 1'b1;
     end else begin
-      room_record <= used_following < 5'd15;
-      room_marker <= used_following < 5'd16;
+      room_record <= write_blocked | (used_following < 5'd15);
+      room_marker <= write_blocked | (used_following < 5'd16);
     end
   end
 
@@ -196,12 +200,13 @@ module msd_event_fifo (
     end
   end
 
-  // Write pointer
+  // Write pointer. It clears with the hold, one cycle after a read-side reset is seen, so that the
+  // flushed entries can still be counted from it.
   always_ff @(posedge clk_write or negedge rst_write_n) begin
     if (!rst_write_n) begin
       write_binary <= 5'd0;
       write_gray   <= 5'd0;
-    end else if (write_blocked) begin
+    end else if (write_hold) begin
       write_binary <= 5'd0;
       write_gray   <= 5'd0;
     end else if (write_enable) begin
@@ -223,16 +228,33 @@ module msd_event_fifo (
   // Write-side counters
   // ==========================================================================
 
-  // Records and markers turned away, a held marker flushed by a reset, and a record lost in the builder
-  logic       incoming_drop;
-  logic       held_drop;
-  logic [1:0] drop_count;
+  // Records and markers turned away, a held marker flushed by a reset, entries flushed by a read-side
+  // reset, and a record lost in the builder
+  logic        incoming_drop;
+  logic        held_drop;
+  logic        flush_drop;
+  logic [4:0]  flushed;
+  logic [4:0]  drop_count;
   logic [16:0] drops_sum;
+
+  // Count in the second cycle that sees the read side not ready, after a write side that was running.
+  // No entry is written in that cycle, so used_following is the last write pointer less the read
+  // position kept through the reset. That position was sampled at least one edge after the reset
+  // began, so a pointer bit that resolved late has settled.
+  always_ff @(posedge clk_write or negedge rst_write_n) begin
+    if (!rst_write_n) begin
+      flush_drop <= 1'b0;
+    end else begin
+      flush_drop <= ~read_ready_seen & ~write_hold;
+    end
+  end
+
+  assign flushed = flush_drop ? used_following : 5'd0;
 
   assign incoming_drop = write_valid & (write_blocked | marker_held | (incoming_record & ~room_record));
   assign held_drop     = write_blocked & marker_held;
-  assign drop_count    = 2'(incoming_drop) + 2'(held_drop) + 2'(write_lost);
-  assign drops_sum     = {1'b0, rd_drops} + {15'd0, drop_count};
+  assign drop_count    = 5'(incoming_drop) + 5'(held_drop) + 5'(write_lost) + flushed;
+  assign drops_sum     = {1'b0, rd_drops} + {12'd0, drop_count};
 
   always_ff @(posedge clk_write or negedge rst_write_n) begin
     if (!rst_write_n) begin
@@ -259,13 +281,20 @@ module msd_event_fifo (
   always_ff @(posedge clk_read or negedge rst_read_n) begin
     if (!rst_read_n) begin
       read_binary <= 5'd0;
-      read_gray   <= 5'd0;
     end else if (read_blocked) begin
       read_binary <= 5'd0;
-      read_gray   <= 5'd0;
     end else if (read_pop & ~read_empty) begin
       read_binary <= read_next;
-      read_gray   <= read_next ^ (read_next >> 1);
+    end
+  end
+
+  // The Gray copy has no reset. It keeps the last read position through a read-side reset until the
+  // write side holds, because the write side counts the flushed entries from it.
+  always_ff @(posedge clk_read) begin
+    if (write_hold_seen) begin
+      read_gray <= 5'd0;
+    end else if (read_pop & ~read_empty) begin
+      read_gray <= read_next ^ (read_next >> 1);
     end
   end
 

@@ -12,6 +12,23 @@ odb   = "build/pnr/6_final.odb"
 gds   = "build/pnr/6_final.gds"
 
 # ----------------------------------------------------------------------------
+# Bench run of the release bound
+# ----------------------------------------------------------------------------
+
+# The bench holds twelve runs at most, so release_in_walk runs as a bench of
+# its own with the same top.
+[[extra_bench]]
+top      = "aizawl_msd_tb"
+files    = ["tb/aizawl_msd_tb.sv"]
+plusargs = ["+test=release_in_walk"]
+
+# table_fill's drops are recorded. Eight regions with older keys stay open to
+# the end of the walk, so with a 24-entry window the key order itself drops
+# 480 of its regions, as an exact bound does in the reference model.
+[[goal]]
+figure = "bench_table_fill_region_drops"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
@@ -157,8 +174,8 @@ reason = "the trigger passes the controller's two-stage synchronizer on the free
 # Event FIFO
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_fifo.write_gray", "u_fifo.read_gray", "u_fifo.read_binary[4]"]
-reason = "Gray pointers through two flops each, with read_gray[4] kept in read_binary[4] since both codes share their top bit"
+from   = ["u_fifo.write_gray", "u_fifo.read_gray"]
+reason = "Gray pointers through two flops each; the read pointer's Gray copy keeps its own top bit, since it is held through a read-side reset while the read address clears"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1034,6 +1034,7 @@ module aizawl_msd_tb;
       fail($sformatf("REGIONS reads %0d, but %0d region words were taken since the core reset",
                      regions[15:0], words_since_core));
 
+    $display("FIGURE %s_region_drops %0d", test_name, region_drops[15:0]);
     if (!drops_run) begin
       if (received < expect_count)
         fail($sformatf("%0d region words taken of %0d expected; first missing is word %0d, 0x%016h",

@@ -27,6 +27,7 @@ module fifo_reset_tb;
   localparam int  MIN_PASSED   = 40;
   localparam int  RECORDS      = 4096;
   localparam int  SHOWN        = 20;
+  localparam int  FLUSH_EDGES  = 6;
 
   // The edges of a 10 ns and a 12 ns clock repeat their relative positions
   // every 2 ns of phase and every 60 ns of time, so these phases and reset
@@ -140,6 +141,7 @@ module fifo_reset_tb;
   state_t state     [RECORDS];
   bit     delivered [RECORDS];
   bit     after_reset [RECORDS];
+  bit     taken     [RECORDS];
 
   int  case_number   = 0;
   int  next_sequence = 0;
@@ -147,6 +149,7 @@ module fifo_reset_tb;
   bit  traffic       = 1'b0;
   bit  read_paused   = 1'b0;
   bit  reset_applied = 1'b0;
+  bit  read_side     = 1'b0;
   real released_at   = 0.0;
 
   // Per-case findings
@@ -160,6 +163,10 @@ module fifo_reset_tb;
   int    empty_faults;
   int    passed_after;
   int    accepted_count;
+  int    turned_away;
+  int    flush_counted;
+  int    flush_rises;
+  int    flushed;
   int    occupancy;
   real   recovery;
   string first_error;
@@ -172,6 +179,8 @@ module fifo_reset_tb;
   int  total_optional = 0;
   int  total_optional_delivered = 0;
   int  total_dropped  = 0;
+  int  total_flushed  = 0;
+  int  flushed_max    = 0;
   int  occupancy_min  = 99;
   int  occupancy_max  = -1;
   int  steady_max     = -1;
@@ -194,18 +203,25 @@ module fifo_reset_tb;
   // ==========================================================================
 
   // The builder is reset with the write side and offers nothing in its
-  // reset. A record's outcome shows in RD_DROPS one edge after it is taken.
+  // reset. A record's outcome shows in RD_RECORDS or RD_DROPS one edge after
+  // it is offered. The entries that a read-side reset flushes are added to
+  // RD_DROPS in one step within FLUSH_EDGES clk_rd edges of the reset.
   bit         offered       = 1'b0;
   int         offered_number;
   int         drops_then    = 0;
+  int         records_then  = 0;
   bit         write_reset_between = 1'b0;
   int         read_reset_edges = 1000;
   logic       write_reset_was = 1'b0;
 
-  // RD_RECORDS restarts with the write side
+  // Both counters restart with the write side
   always @(negedge rst_write_n) begin
     write_reset_between = 1'b1;
     accepted_count      = 0;
+    turned_away         = 0;
+    flush_counted       = 0;
+    for (int i = 0; i < RECORDS; i++)
+      taken[i] = 1'b0;
   end
 
   always @(negedge rst_read_n)
@@ -213,18 +229,25 @@ module fifo_reset_tb;
 
   always @(posedge clk_rd) begin : write_monitor
     int drops_now;
-    drops_now = rd_drops;
+    int records_now;
+    int drops_rise;
+    int records_rise;
+    int flush_rise;
+    drops_now   = rd_drops;
+    records_now = rd_records;
     if (read_reset_edges < 1000)
       read_reset_edges = read_reset_edges + 1;
 
-    // outcome of the record taken at the previous edge
+    // outcome of the record offered at the previous edge
     if (write_reset_between) begin
       if (offered)
         state[offered_number] = OPTIONAL;
-    end else if (offered) begin
-      if (drops_now == drops_then + 1) begin
-        state[offered_number] = DROPPED;
-      end else if (drops_now == drops_then) begin
+    end else begin
+      drops_rise   = int'(16'(drops_now - drops_then));
+      records_rise = int'(16'(records_now - records_then));
+      flush_rise   = drops_rise;
+      if (offered && records_rise == 1) begin
+        taken[offered_number] = 1'b1;
         accepted_count = accepted_count + 1;
         // Two synchronizer stages and one edge of skew before the write
         // side can see a read-side reset
@@ -232,19 +255,36 @@ module fifo_reset_tb;
           state[offered_number] = OPTIONAL;
         else
           state[offered_number] = REQUIRED;
-      end else begin
+      end else if (offered && records_rise == 0) begin
+        state[offered_number] = DROPPED;
+        turned_away = turned_away + 1;
+        flush_rise  = drops_rise - 1;
+      end else if (records_rise != 0) begin
         miscounts = miscounts + 1;
-        error($sformatf("RD_DROPS went from %0d to %0d for one record", drops_then, drops_now));
-        state[offered_number] = OPTIONAL;
+        error($sformatf("RD_RECORDS went from %0d to %0d %s", records_then, records_now,
+                        offered ? "for one record" : "with no record offered"));
+        if (offered)
+          state[offered_number] = OPTIONAL;
       end
-    end else if (drops_now != drops_then) begin
-      miscounts = miscounts + 1;
-      error($sformatf("RD_DROPS went from %0d to %0d with no record offered", drops_then, drops_now));
+      if (flush_rise < 0 || flush_rise > 16) begin
+        miscounts = miscounts + 1;
+        error($sformatf("RD_DROPS went from %0d to %0d %s", drops_then, drops_now,
+                        offered ? "for one record" : "with no record offered"));
+      end else if (flush_rise > 0) begin
+        flush_rises   = flush_rises + 1;
+        flush_counted = flush_counted + flush_rise;
+        if (!(read_side && reset_applied) || read_reset_edges > FLUSH_EDGES || flush_rises > 1) begin
+          miscounts = miscounts + 1;
+          error($sformatf("RD_DROPS went from %0d to %0d, %0d more than the records turned away, %0d edges after a read-side reset",
+                          drops_then, drops_now, flush_rise, read_reset_edges));
+        end
+      end
     end
     drops_then          = drops_now;
+    records_then        = records_now;
     write_reset_between = 1'b0;
 
-    // record taken at this edge
+    // record offered at this edge
     offered = write_valid & rst_write_n;
     offered_number = next_sequence - 1;
   end
@@ -358,6 +398,7 @@ module fifo_reset_tb;
       state[i]       = UNSENT;
       delivered[i]   = 1'b0;
       after_reset[i] = 1'b0;
+      taken[i]       = 1'b0;
     end
     errors            = 0;
     lost              = 0;
@@ -369,6 +410,10 @@ module fifo_reset_tb;
     empty_faults      = 0;
     passed_after      = 0;
     accepted_count    = 0;
+    turned_away       = 0;
+    flush_counted     = 0;
+    flush_rises       = 0;
+    flushed           = 0;
     occupancy         = 0;
     recovery          = 0.0;
     first_error       = "";
@@ -376,6 +421,7 @@ module fifo_reset_tb;
     handshake_late     = (skew == 2) ? 2'b10 : (skew == 3) ? 2'b01 : 2'b00;
     pointer_metastable = (skew != 0);
     core_phase         = phase;
+    read_side          = (side == 1);
 
     // start-up of both sides together
     clocks_on = 1'b1;
@@ -435,6 +481,25 @@ module fifo_reset_tb;
       error($sformatf("RD_RECORDS %0d against %0d records taken", rd_records, accepted_count));
     end
 
+    // Every record taken since the write side's last reset and never read was
+    // flushed by the read-side reset, and RD_DROPS must count each one
+    for (int i = 0; i < next_sequence; i++)
+      if (taken[i] && !delivered[i])
+        flushed = flushed + 1;
+    if (flush_counted != flushed) begin
+      miscounts = miscounts + 1;
+      error($sformatf("RD_DROPS counted %0d flushed records, but %0d records were taken and never read",
+                      flush_counted, flushed));
+    end
+    if (rd_drops !== 16'(turned_away + flushed)) begin
+      miscounts = miscounts + 1;
+      error($sformatf("RD_DROPS %0d against %0d records turned away and %0d taken and flushed",
+                      rd_drops, turned_away, flushed));
+    end
+    total_flushed = total_flushed + flushed;
+    if (flushed > flushed_max)
+      flushed_max = flushed;
+
     ok = (errors == 0);
     if (ok)
       passed = passed + 1;
@@ -479,6 +544,8 @@ module fifo_reset_tb;
 
     $display("records required %0d, optional %0d (read %0d), dropped and counted %0d",
              total_required, total_optional, total_optional_delivered, total_dropped);
+    $display("records taken and flushed by a read-side reset %0d, at most %0d in one reset",
+             total_flushed, flushed_max);
     $display("entries in flight at the reset %0d to %0d after a read pause, 0 to %0d in steady traffic",
              occupancy_min, occupancy_max, steady_max);
     $display("first record after a reset read within %0.1f ns of the release", recovery_max);

@@ -30,6 +30,11 @@ pad_walk_proof:      read_slang --top merger_miter -G PAD_WALK=1 -G INVARIANTS=1
 pad_walk_table_search:     read_slang --top merger_miter -G PAD_WALK=1 -G INVARIANTS=0 -G TABLE=1 merger_miter.sv msd_merger.sv msd_merger_mutant.sv msd_region_table.sv sram_512x32.sv sram_macro_model.sv
 pad_walk_table_proof:      read_slang --top merger_miter -G PAD_WALK=1 -G INVARIANTS=1 -G TABLE=1 merger_miter.sv msd_merger.sv msd_merger_mutant.sv msd_region_table.sv sram_512x32.sv sram_macro_model.sv
 
+# The merger's own checks of its age counts are removed from both copies.
+# They are protocol checks of the merger, not part of the equivalence, and
+# the free inputs of the miter break them. The miter's own asserts stay.
+chformal -remove a:src=*msd_merger*.sv*
+
 # The region table's own check of its free finder is removed. It is not part
 # of the equivalence, and proving it would need the merger's protocol.
 table: chformal -remove a:src=*msd_region_table.sv*

@@ -328,13 +328,11 @@ module merger_miter #(
     logic window_limit;
     logic window_near;
     logic window_step;
-    logic window_fold;
 
     assign idle         = u_design.state == u_design.STATE_IDLE;
     assign window_limit = idle || (u_design.in_wrap && u_design.wrap_step <= 5'd0);
     assign window_near  = idle || (u_design.in_wrap && u_design.wrap_step <= 5'd1);
     assign window_step  = idle || (u_design.in_wrap && u_design.wrap_step <= 5'd2);
-    assign window_fold  = idle || (u_design.in_wrap && u_design.wrap_step <= 5'd3);
 
     // Walk control
     always_comb begin
@@ -464,23 +462,27 @@ module merger_miter #(
     end
 
     // Release bound
+    // The counts take the keys of a step only with d_valid, which is low
+    // while m_entry, m_num and absorbed may differ, so they need no window.
     always_comb begin
-      assert (u_design.fold_valid == u_mutant.fold_valid);
-      assert ((PAD_WALK && window_fold) || u_design.fold_first == u_mutant.fold_first);
-      assert ((PAD_WALK && window_fold) || u_design.fold_address == u_mutant.fold_address);
-      assert (!(PAD_WALK && window_fold) || !u_design.fold_valid);
-      assert (u_design.open_valid == u_mutant.open_valid);
-      assert (u_design.open_track == u_mutant.open_track);
-      assert (u_design.open_address == u_mutant.open_address);
-      assert (u_design.start_valid == u_mutant.start_valid);
-      assert (u_design.start_track == u_mutant.start_track);
-      assert (u_design.start_address == u_mutant.start_address);
+      assert (u_design.count_track == u_mutant.count_track);
+      for (int k = 0; k < 17; k++) begin
+        assert (u_design.age_count[k] == u_mutant.age_count[k]);
+      end
+      for (int k = 0; k < 3; k++) begin
+        assert (u_design.age_low[k] == u_mutant.age_low[k]);
+        for (int b = 0; b < 32; b++) begin
+          assert (u_design.age_bucket[k][b] == u_mutant.age_bucket[k][b]);
+        end
+      end
+      assert (u_design.term_valid == u_mutant.term_valid);
+      assert (u_design.term_track == u_mutant.term_track);
+      assert (u_design.term_address == u_mutant.term_address);
       assert (u_design.i_late == u_mutant.i_late);
       assert (u_design.walked == u_mutant.walked);
       assert (u_design.walk_track_term == u_mutant.walk_track_term);
       assert (u_design.walk_address_term == u_mutant.walk_address_term);
     end
-
 
     // Region table registers
     // Equal in every cycle, since the table takes the operands that may

@@ -30,3 +30,4 @@ mutant-proof-pad-walk-table:
 mutant-proofs-case:
 	tests/formal/run_case pad_walk_never_loaded pad_walk
 	tests/formal/run_case table_written_while_idle pad_walk_table
+	tests/formal/run_case oldest_age_dropped pad_walk
