@@ -52,6 +52,13 @@ $(BENCH_DIR)/Vaizawl_msd_tb: $(wildcard rtl/*.sv) $(wildcard tb/*.sv) design.jso
 # Flow
 # ============================================================================
 
+# Constraints that every mode file sources: the common file and the
+# sign-off command's SDC procedures that it sources in turn
+SDC_COMMON := sdc/aizawl_msd_common.tcl $(shell sed -n 's|^source \(/[^ ]*\)$$|\1|p' sdc/aizawl_msd_common.tcl)
+ifneq ($(words $(SDC_COMMON)),2)
+  $(error sdc/aizawl_msd_common.tcl: expected one sourced file, found "$(SDC_COMMON)")
+endif
+
 include flow/synth_rules.mk
 include flow/stages.mk
 include tests/netlist/targets.mk

@@ -10,6 +10,7 @@
 # stages apply it to release 1.0's final database in build/eco1/pnr.
 
 ECO_DIR      := build/eco1
+SDC_COMMON   ?= sdc/aizawl_msd_common.tcl $(shell sed -n 's|^source \(/[^ ]*\)$$|\1|p' sdc/aizawl_msd_common.tcl)
 ECO_SRC      := $(ECO_DIR)/src
 ECO_SYNTH    := $(ECO_DIR)/synth
 ECO_PNR      := $(ECO_DIR)/pnr
@@ -90,7 +91,7 @@ eco1-mutant-proofs-case: $(ECO_SRC)/design.json
 # ============================================================================
 
 $(ECO_STAMPS)/synth: FORCE $(ECO_SRC)/stamp
-	@scripts/stamp $@ $(ECO_SRC)/stamp flow/synth.mk flow/synth_clean.tcl flow/synth_names.py $(wildcard sdc/*)
+	@scripts/stamp $@ $(ECO_SRC)/stamp flow/synth.mk flow/synth_clean.tcl flow/synth_names.py $(wildcard sdc/*) $(SDC_COMMON)
 
 $(ECO_SYNTH)/aizawl_msd.v: $(ECO_STAMPS)/synth $(ECO_SRC)/design.json
 	mkdir -p $(ECO_SYNTH)
@@ -138,16 +139,16 @@ $(ECO_DIR)/cones/fifo.json: $(ECO_STAMPS)/cones build/synth/aizawl_msd.v $(ECO_S
 # as release 1.0's stages do.
 $(ECO_STAMPS)/eco1_1_patch: FORCE $(ECO_STAMPS)/cones $(STAGE_STAMPS)/6_final
 	@scripts/stamp $@ $(ECO_STAMPS)/cones $(STAGE_STAMPS)/6_final eco/eco1_patch.tcl flow/scan.tcl $(FLOW_TCL) \
-	  sdc/aizawl_msd_func.sdc
+	  sdc/aizawl_msd_func.sdc $(SDC_COMMON)
 
 $(ECO_STAMPS)/eco1_2_func: FORCE $(ECO_STAMPS)/eco1_1_patch
-	@scripts/stamp $@ $(ECO_STAMPS)/eco1_1_patch eco/eco1_repair.tcl $(FLOW_TCL) sdc/aizawl_msd_func.sdc
+	@scripts/stamp $@ $(ECO_STAMPS)/eco1_1_patch eco/eco1_repair.tcl $(FLOW_TCL) sdc/aizawl_msd_func.sdc $(SDC_COMMON)
 
 $(ECO_STAMPS)/eco1_3_shift: FORCE $(ECO_STAMPS)/eco1_2_func
-	@scripts/stamp $@ $(ECO_STAMPS)/eco1_2_func sdc/aizawl_msd_shift.sdc
+	@scripts/stamp $@ $(ECO_STAMPS)/eco1_2_func sdc/aizawl_msd_shift.sdc $(SDC_COMMON)
 
 $(ECO_STAMPS)/eco1_4_capture: FORCE $(ECO_STAMPS)/eco1_3_shift
-	@scripts/stamp $@ $(ECO_STAMPS)/eco1_3_shift sdc/aizawl_msd_capture.sdc
+	@scripts/stamp $@ $(ECO_STAMPS)/eco1_3_shift sdc/aizawl_msd_capture.sdc $(SDC_COMMON)
 
 $(ECO_STAMPS)/eco1_5_route: FORCE $(ECO_STAMPS)/eco1_4_capture
 	@scripts/stamp $@ $(ECO_STAMPS)/eco1_4_capture eco/eco1_route.tcl
@@ -157,7 +158,7 @@ $(ECO_STAMPS)/eco1_5_diodes: FORCE $(ECO_STAMPS)/eco1_5_route
 
 $(ECO_STAMPS)/eco1_6_repair: FORCE $(ECO_STAMPS)/eco1_5_diodes
 	@scripts/stamp $@ $(ECO_STAMPS)/eco1_5_diodes flow/extract.tcl eco/eco1_clock_leaves.tcl eco/eco1_eco.tcl \
-	  sdc/aizawl_msd_func.sdc
+	  sdc/aizawl_msd_func.sdc $(SDC_COMMON)
 
 $(ECO_STAMPS)/5_3_eco: FORCE $(ECO_STAMPS)/eco1_6_repair
 	@scripts/stamp $@ $(ECO_STAMPS)/eco1_6_repair eco/eco1_reroute.tcl

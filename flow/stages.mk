@@ -57,7 +57,7 @@ $(VIEWS_DIR)/sky130_fd_sc_hd__%.lib: $(CELL_KIT)/sky130_fd_sc_hd__%.lib
 STAGE_STAMPS := $(PNR_DIR)/stamps
 
 $(STAGE_STAMPS)/2_floorplan: FORCE $(NETLIST) $(SRAM_VIEWS) $(CELL_VIEWS)
-	@scripts/stamp $@ $(NETLIST) $(SDC_FILE) $(SRAM_VIEWS) $(CELL_VIEWS) $(FLOW_TCL) \
+	@scripts/stamp $@ $(NETLIST) $(SDC_FILE) $(SDC_COMMON) $(SRAM_VIEWS) $(CELL_VIEWS) $(FLOW_TCL) \
 	  flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl
 
 $(STAGE_STAMPS)/3_pdn: FORCE $(STAGE_STAMPS)/2_floorplan
@@ -123,7 +123,7 @@ cts: $(PNR_DIR)/5_cts.odb
 
 $(STAGE_STAMPS)/5_cts: FORCE $(STAGE_STAMPS)/4_place
 	@scripts/stamp $@ $(STAGE_STAMPS)/4_place $(FLOW_TCL) flow/cts.tcl flow/hold.tcl \
-	  sdc/aizawl_msd_shift.sdc sdc/aizawl_msd_capture.sdc
+	  sdc/aizawl_msd_shift.sdc sdc/aizawl_msd_capture.sdc $(SDC_COMMON)
 
 # The tree is built and repaired in function, then each test mode gets a
 # hold pass on the same database.

@@ -12,7 +12,7 @@ SYNTH_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              NUM_CORES=$(SYNTH_THREADS)
 
 SYNTH_RESULTS = $(SYNTH_DIR)/results/sky130hd/aizawl_msd/base
-SYNTH_INPUTS  = $(wildcard rtl/*.sv) $(wildcard sdc/*) flow/synth.mk flow/synth_clean.tcl flow/synth_names.py
+SYNTH_INPUTS  = $(wildcard rtl/*.sv) $(wildcard sdc/*) $(SDC_COMMON) flow/synth.mk flow/synth_clean.tcl flow/synth_names.py
 
 .PHONY: synth
 synth: $(SYNTH_DIR)/aizawl_msd.v $(SYNTH_DIR)/cells.txt

@@ -14,7 +14,7 @@ VIEW_MODES     := func shift capture
 REPORT_CORNERS := ss_100C_1v60 ff_n40C_1v95
 
 VIEW_SCRIPTS   := scripts/views/corners.tcl flow/common.tcl flow/settings.tcl
-VIEW_SDC       := sdc/aizawl_msd_common.tcl $(VIEW_MODES:%=sdc/aizawl_msd_%.sdc)
+VIEW_SDC       := $(SDC_COMMON) $(VIEW_MODES:%=sdc/aizawl_msd_%.sdc)
 SRAM_LIBERTY   := $(VIEWS_DIR)/$(SRAM)_TT_1p8V_25C.lib
 VIEW_OPENROAD   = FINAL_DB=$(FINAL_DB) HANDOFF_DIR=$(HANDOFF_DIR) THREADS=$(VIEW_THREADS) \
                   $(OPENROAD) -log $(HANDOFF_DIR)/logs/$(1).log
