@@ -327,12 +327,15 @@ class Emitted:
 class SortWindow:
     """Occupancy estimate of the sort window, one release per merger step.
     peak counts every region that would wait; drops estimates the regions
-    that would find WINDOW_DEPTH entries taken."""
+    that would find WINDOW_DEPTH entries taken. bounded is a window of
+    WINDOW_DEPTH entries that drops those regions, counted in bounded_drops."""
 
     def __init__(self):
         self.keys = []
         self.peak = 0
         self.drops = 0
+        self.bounded = []
+        self.bounded_drops = 0
 
     def insert(self, key):
         if len(self.keys) >= WINDOW_DEPTH:
@@ -340,12 +343,18 @@ class SortWindow:
         self.keys.append(key)
         self.keys.sort(key=functools.cmp_to_key(key_compare))
         self.peak = max(self.peak, len(self.keys))
+        if len(self.bounded) >= WINDOW_DEPTH:
+            self.bounded_drops += 1
+        else:
+            self.bounded.append(key)
+            self.bounded.sort(key=functools.cmp_to_key(key_compare))
 
     def release(self, bound, limit=None):
-        count = 0
-        while self.keys and key_less(self.keys[0], bound) and (limit is None or count < limit):
-            self.keys.pop(0)
-            count += 1
+        for keys in (self.keys, self.bounded):
+            count = 0
+            while keys and key_less(keys[0], bound) and (limit is None or count < limit):
+                keys.pop(0)
+                count += 1
 
 
 class OpenKeys:
@@ -410,6 +419,10 @@ class OpenKeys:
 
 
 class Merger:
+    """Walks of plan 5.2 to 5.9 under release 1.0's rule, release 1.1's or
+    the exact rule. The exact rule releases up to the smallest open key and
+    refuses a join only when the live regions fill the table, so absorbed
+    numbers hold no entry and a walk may make any number of merges."""
 
     def __init__(self, emit, rule="1.1", check_bound=False):
         self.emit = emit
@@ -436,13 +449,21 @@ class Merger:
         return number
 
     def allocate(self):
+        if self.rule == "exact":
+            if len(self.table) >= TABLE_ENTRIES:
+                return None
+            number = 0
+            while number in self.table or number in self.reserved:
+                number += 1
+            return number
         for number in range(TABLE_ENTRIES):
             if number not in self.table and number not in self.reserved:
                 return number
         return None
 
     def note_use(self):
-        self.peak_use = max(self.peak_use, len(self.table) + len(self.reserved))
+        held = 0 if self.rule == "exact" else len(self.reserved)
+        self.peak_use = max(self.peak_use, len(self.table) + held)
 
     def exact_bound(self, track):
         bound = (track, 0)
@@ -451,9 +472,9 @@ class Merger:
         return bound
 
     def open_bound(self, track):
-        """Release bound between walks: release 1.0 takes the smallest open
-        key, release 1.1 the open term of plan 5.11.1."""
-        if self.rule == "1.0":
+        """Release bound between walks: release 1.0 and the exact rule take
+        the smallest open key, release 1.1 the open term of plan 5.11.1."""
+        if self.rule in ("1.0", "exact"):
             return self.exact_bound(track)
         term = self.keys.term()
         bound = (track, 0) if term is None else key_min(term, (track, 0))
@@ -490,6 +511,8 @@ class Merger:
                 if touched[0] is not None:
                     bound = key_min(bound, touched[0])
                 return bound
+            if self.rule == "exact":
+                return key_min(bound, self.exact_bound(track))
             term = keys.term()
             if term is not None:
                 bound = key_min(bound, term)
@@ -554,7 +577,7 @@ class Merger:
             touch(region.key)
 
         def merge(first_number, second_number, j):
-            if len(self.forward_running) >= FORWARD_ENTRIES:
+            if self.rule != "exact" and len(self.forward_running) >= FORWARD_ENTRIES:
                 self.join_limits += 1
                 return False
             a = self.table[first_number]

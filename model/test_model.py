@@ -530,3 +530,42 @@ def test_merge_takes_no_tail_of_a_region_not_yet_extended():
     assert merger.table == {}
     regions = [decode_region(item.word) for item in words if item.key == (1, 0)]
     assert len(regions) == 1 and regions[0]["first"] == 1 and regions[0]["span"] == 2
+
+
+# ----------------------------------------------------------------------------
+# Exact rule
+# ----------------------------------------------------------------------------
+
+def test_exact_rule_makes_every_merge_of_a_walk():
+    left = [(100 * k, 100 * k + 1) for k in range(9)]
+    right = [(100 * k + 20, 100 * k + 21) for k in range(9)]
+    arms = sorted(left + right)
+    bridges = [(100 * k, 100 * k + 21) for k in range(9)]
+    stream, merger = walk_tracks([arms, arms, bridges], merger=Merger(None, "exact"))
+    assert merger.join_limits == 0
+    assert stream == [region(1, 2, 100 * k, 100 * k + 21) for k in range(9)]
+
+
+def test_exact_rule_gives_absorbed_numbers_no_entry():
+    # as the full table case, but the wrap join finds one of the eight entries freed by the merges
+    arms = [(3000 + 40 * p + 20 * side, 3001 + 40 * p + 20 * side) for p in range(8) for side in (0, 1)]
+    first = [(10 + 6 * k, 10 + 6 * k) for k in range(496)] + arms
+    second = [(13 + 6 * k, 13 + 6 * k) for k in range(496)] + arms
+    third = [(12 + 6 * k, 13 + 6 * k) for k in range(496)] + [(3000 + 40 * p, 3021 + 40 * p) for p in range(8)]
+    fourth = [(0, 1), (3998, 3999)]
+    stream, merger = walk_tracks([first, second, third, fourth], last=3999, merger=Merger(None, "exact"))
+    assert merger.peak_use == 512
+    assert merger.join_limits == 0
+    assert stream[-1] == region(4, 0, 0, 3999)
+    assert len(stream) == 496 + 496 + 8 + 1
+
+
+@pytest.mark.parametrize("rule, drops", [("1.1", 7), ("exact", 0)])
+def test_exact_bound_releases_regions_closed_behind_a_later_key(rule, drops):
+    # 30 three-track regions close in walk 4 while a twelve-track region keyed after them stays open
+    rows = [(20 + 10 * k, 20 + 10 * k) for k in range(30)]
+    tracks = [rows + [(390, 391)] for _ in range(3)] + [[(390, 391)] for _ in range(9)]
+    stream, merger = walk_tracks(tracks, pad=1, merger=Merger(None, rule))
+    assert len(stream) == 31
+    assert stream[-1] == region(1, 11, 390, 391)
+    assert merger.window.bounded_drops == drops
