@@ -6,7 +6,7 @@ SHELL       := /bin/bash
 export PDK_ROOT  ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: all ci cases check-cases occ bench signoff clean
+.PHONY: all ci cases check-cases occ bench bench-misses signoff clean
 all: place
 
 # ============================================================================
@@ -37,6 +37,20 @@ bench: $(BENCH_DIR)/Vaizawl_msd_tb
 	    echo "--- $$run"; \
 	    $(BENCH_DIR)/Vaizawl_msd_tb +test=$$run +period_ns=10.0 | grep -E "^(BENCH|FIGURE)" | tail -4; \
 	done
+
+# Runs whose expectations come from the model's exact rule. Today's merger
+# fails them, so they stay out of the bench runs and CI.
+MISS_RUNS := closed_behind many_merges absorbed_entries
+
+bench-misses: $(BENCH_DIR)/Vaizawl_msd_tb
+	@status=0; \
+	for run in $(MISS_RUNS); do \
+	    echo "--- $$run"; \
+	    $(BENCH_DIR)/Vaizawl_msd_tb +test=$$run +period_ns=10.0 > $(BENCH_DIR)/$$run.log 2>&1; \
+	    grep -E "^(BENCH|FIGURE)" $(BENCH_DIR)/$$run.log; \
+	    grep -qx "BENCH PASS" $(BENCH_DIR)/$$run.log || status=1; \
+	done; \
+	exit $$status
 
 $(BENCH_DIR)/Vaizawl_msd_tb: $(wildcard rtl/*.sv) $(wildcard tb/*.sv) design.json
 	mkdir -p $(BENCH_DIR)

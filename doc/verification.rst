@@ -104,6 +104,35 @@ subsequence of the expected ones, and REGION_DROPS must equal the number
 missing. Every other run must deliver every expected word and read
 REGION_DROPS as 0.
 
+Three more runs take their expectations from the model's exact rule. Under
+it the release bound is the smallest key that an open region can still have,
+exact to the address at every age, and a join is refused only when the live
+regions do not fit the 512-entry table. Absorbed numbers hold no entry, and a
+walk may make any number of merges. The merger of release 1.1 fails these
+runs, so they are not among the bench runs or in CI. ``make bench-misses``
+builds the bench, runs the three and fails when any of them fails. Their
+clean words are exactly +20 and -20 with no strobe, and a defect word has all
+eight samples 0 and every strobe set. PADDING is 1.
+
+The generator checks the figures that each rule gives in the model, which
+are listed below. Region words are counted after a window of WINDOW_DEPTH
+entries, which drops a region that finds it full.
+
+=================  ========================================  ====================  ====================
+Run                Content                                   Release 1.1           Exact rule
+=================  ========================================  ====================  ====================
+closed_behind      36 three-track regions close in walk 4    24 words,             37 words,
+                   behind an open twelve-track region keyed  REGION_DROPS 13       REGION_DROPS 0
+                   after them (tracks of 1,200 words).
+many_merges        One defect on track 3 bridges ten         2 words,              1 word,
+                   two-track regions, so walk 3 makes nine   JOIN_LIMITS 1         JOIN_LIMITS 0
+                   merges (tracks of 1,200 words).
+absorbed_entries   512 regions of four tracks, eight merges  JOIN_LIMITS 8,        8 two-track regions,
+                   in walk 3, then eight new regions in      16 one-track          JOIN_LIMITS 0,
+                   walk 4 beside 504 live ones (tracks of    regions, 24 words,    512 words,
+                   3,200 words).                             REGION_DROPS 496      REGION_DROPS 0
+=================  ========================================  ====================  ====================
+
 3 Case files
 ============
 

@@ -247,6 +247,7 @@ and tally; a group that leaves no tally fails the run. Other targets:
 |---|---|
 | `make bench` | builds the testbench with Verilator and runs all twelve runs |
 | `make cases` | regenerates tests/cases from the reference model |
+| `make bench-misses` | the three runs of the model's exact rule, which today's merger fails (outside CI) |
 | `make occ` | clock controller simulation on RTL |
 | `make fifo-reset` | event FIFO one-side reset runs |
 | `make mutant-proofs` | equivalence proofs of the surviving mutants |
