@@ -272,16 +272,18 @@ Reset         Ports during the reset
 ============  ==================================================================
 rst_rd_n      Words on rd_* are ignored.
 rst_core_n    defect_valid is low and defect_ready is ignored.
-rst_ring_n    ring_out_valid is low and no frame is taken.
+rst_ring_n    ring_out_valid stays low and no frame is taken until the third
+              clk_ring edge after rst_ring_n rises.
 ============  ==================================================================
 
-After rst_rd_n or rst_core_n the configuration comes back by the ring
-transfers within about ten clk_ring cycles, so software need not write it
-again. After rst_ring_n the registers return to their defaults, which the
-next transfers carry to the other domains. What each reset does inside the
-block is given in the specification (section 8). In test_mode each reset
-port bypasses its synchronizer, and the tester changes it only outside
-capture windows.
+A register write takes effect in the far domains within ten clk_ring cycles.
+After rst_rd_n or rst_core_n rises, the ring transfers bring the
+configuration back in the same time, so software need not write it again.
+After rst_ring_n the registers return to their defaults, which the next
+transfers carry to the other domains. What each reset does inside the block
+is given in the specification (section 8). In test_mode each reset port
+bypasses its synchronizer, and the tester changes it only outside capture
+windows.
 
 8 Timing models and estimates
 =============================

@@ -96,6 +96,8 @@ ring_out_addr      8      out     as ring_in_addr
 ring_out_data      32     out     read data for a taken read, else as ring_in_data
 =================  =====  ======  ===========================================================
 
+With ring_in_valid low only ring_out_valid (low) is defined.
+
 1.5 Test (scan_clk, north edge)
 -------------------------------
 
@@ -140,8 +142,11 @@ Addr     Name             Type  Reset       Fields
 0x0E     JOIN_LIMITS      RO    0           [15:0] joins refused for lack of a table entry or forward entry, saturating
 0x0F     SPLITS           RO    0           [15:0] regions split at the age limit, wrapping
 0x10     TYPE_COUNTS      RO    0           [7:0] dropout, [15:8] asperity, [23:16] missing records
-                                            of the last finished track, each saturating at 255
-0x11     DEPTH_MAX        RO    0           [5:0] largest depth of the last finished track
+                                            of the last finished track, each saturating at 255,
+                                            over the records stored or joined in the track, not
+                                            those dropped at a full track
+0x11     DEPTH_MAX        RO    0           [5:0] largest depth of the last finished track, over
+                                            the same records as TYPE_COUNTS
 0x12     WALK_CYCLES      RO    0           [15:0] core cycles of the last walk, from rotation to its end
 0x13     WALK_EVENTS      RO    0           [15:0] n_p + n_c of the last walk
 0x14     PEAK_CYCLES      RO    0           [15:0] WALK_CYCLES of the walk with the most events since the core reset
@@ -189,7 +194,7 @@ Marker with no free FIFO entry                   Held until an entry frees. A se
                                                  is dropped and counted.
 Marker while a walk runs (index during a walk)   The writer holds the marker and stops reading the FIFO until the
                                                  walk ends.
-513th record of a track                          Dropped and counted in TRACK_DROPS.
+Record for a 513th event of a track              Dropped and counted in TRACK_DROPS.
 Join that needs a new table entry, none free     Not made, counted in JOIN_LIMITS.
 Merge with no free forward entry                 Not made, counted in JOIN_LIMITS.
 Frame for this node during rst_ring_n            Not taken; ring_out_valid is low.

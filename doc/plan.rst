@@ -304,19 +304,21 @@ buffer has an event count, and each of the current and previous buffers also
 keeps its track's last word angle, (length - 1) / 8, or 0 for a length of 0.
 
 The writer takes one FIFO entry per cycle. A record whose start word angle is
-at most PADDING.pad + 1 beyond the end of the record before it on the same
-track is joined to that record, which takes the larger end. Otherwise the
-record is written at the next position of the writing buffer. Joined records
-count as one event. Consecutive events of a list are therefore more than
-pad + 1 word angles apart. The 513th and later records of a track are
-dropped and counted in TRACK_DROPS. A marker rotates the buffers: writing
-becomes current, current becomes previous, and previous becomes the new,
-empty writing buffer. The track number T, 14 bits, counts up by one, and a
-walk of the new current track (T) against the previous track (T - 1) starts.
-If a walk is still running when a marker arrives, the writer holds the marker
-and stops reading the FIFO until the walk ends; the marker keeps its FIFO
-entry, at the head, until then. Records behind it wait in the FIFO, and any
-that then meet a full FIFO are dropped on the write side.
+at most PADDING.pad + 1 beyond the end of the last stored event of the track
+is joined to that event, which takes the larger end. Otherwise the record is
+written at the next position of the writing buffer. Joined records count as
+one event. Consecutive events of a list are therefore more than pad + 1 word
+angles apart. Once a track holds 512 events, a record that would start a new
+event is dropped and counted in TRACK_DROPS. A record that joins the last
+stored event of a full track is still joined, and a dropped record is never
+compared with. A marker rotates the buffers: writing becomes current, current
+becomes previous, and previous becomes the new, empty writing buffer. The
+track number T, 14 bits, counts up by one, and a walk of the new current track
+(T) against the previous track (T - 1) starts. If a walk is still running when
+a marker arrives, the writer holds the marker and stops reading the FIFO until
+the walk ends; the marker keeps its FIFO entry, at the head, until then.
+Records behind it wait in the FIFO, and any that then meet a full FIFO are
+dropped on the write side.
 
 After a reset of clk_core the writer drops records until the first marker,
 which rotates nothing. The first complete track after the reset is track 1.
@@ -489,7 +491,7 @@ order, and the same counters.
                j = j + 1
        retire the forward entries made in walk T - 1 and free their numbers
 
-   region of P[i] = region_p[i] if set
+   region of P[i] = forward(region_p[i]) if set
                     else forward(P[i].label) if P[i].labelled
                     else single (T - 1, i)
 
@@ -612,7 +614,9 @@ the counts and the bound in a second, as in release 1.0.
 The defect port holds the head in an output register. defect_valid is high
 while the register holds a region, and the region is taken in a cycle with
 defect_valid and defect_ready both high. A new head can be loaded in the cycle
-the old one is taken.
+the old one is taken. The port has an output and a spare register, so with
+defect_ready low the block holds up to WINDOW_DEPTH + 2 regions before it
+drops one.
 
 6 Ring node (clk_ring)
 ======================
@@ -637,11 +641,10 @@ crosses back, by a toggle request and acknowledge handshake. Each transfer
 copies its whole bundle from a holding register, so the far side sees old or
 new values, never a mix. The transfers repeat without end, so a domain that
 leaves reset receives the current configuration within one round. A register
-write takes effect in the next round, about ten clk_ring cycles later at
-most. The clk_rd side marks its configuration loaded after its first round
-since its reset. A reset of either side restarts the handshake from its
-reset state on both sides, and a ring reset does not clear the clk_rd
-side's loaded mark.
+write takes effect in the far domains within ten clk_ring cycles. The clk_rd
+side marks its configuration loaded after its first round since its reset. A
+reset of either side restarts the handshake from its reset state on both
+sides, and a ring reset does not clear the clk_rd side's loaded mark.
 
 7 Registers
 ===========
@@ -662,7 +665,9 @@ rst_rd_n        The front end and the FIFO are reset. The core sees the FIFO's r
                 through a synchronizer, discards the partial track in the writing buffer
                 and sets a break. The next rotation's walk runs with joining off, so every
                 region open before the reset closes and the new track's events start
-                fresh. The builder restarts at the first index word after the
+                fresh. The core also sets the break when it leaves reset while rst_rd_n
+                is still asserted, at power-up too, so the walk of track 1 then joins
+                nothing. The builder restarts at the first index word after the
                 configuration has been loaded again. Track numbers are kept by the core
                 and go on without a gap.
 rst_core_n      The core and the FIFO are reset. defect_valid is low. While the core is
@@ -670,9 +675,10 @@ rst_core_n      The core and the FIFO are reset. defect_valid is low. While the 
                 the reset the writer drops records up to the first marker, so track 1 is
                 the first complete track. Open regions and the window are lost.
 rst_ring_n      The ring node is reset and its registers return to their defaults, which
-                the next transfers carry to the other domains. ring_out_valid is low and
-                no frame is taken. Status registers read zero until the first status
-                round completes.
+                the next transfers carry to the other domains. ring_out_valid stays low
+                and no frame is taken until the third clk_ring edge after rst_ring_n
+                rises. Status registers read zero until the first status round
+                completes.
 ==============  ===========================================================================
 
 The FIFO's reset is the OR of both sides' resets, each synchronized into the
