@@ -47,9 +47,10 @@ clk_core; after such a reset the order starts again. Keys compare by the
 signed 14-bit difference of their tracks, so the order holds while a word
 waits fewer than 8,192 tracks in the window; a head held longer is read as lying above
 the release bound until the bound is 8,192 tracks further on. A region
-leaves once no open region can precede it: in release 1.0 the release bound
-is raised only between walks, in release 1.1 also while a walk runs (plan,
-section 5.11).
+leaves once the release bound has passed its key. The bound never passes the
+key of an open region, but it can stay below the smallest open key (plan,
+section 5.11.1), so a region can wait behind an open region of the same
+first track that has a larger key.
 
 =================  =====  ======  ===========================================================
 Port               Width  Dir     Function
@@ -134,7 +135,7 @@ Addr     Name             Type  Reset       Fields
                                             [26:24] base_shift, [30:28] env_shift
 0x03     PADDING          RW    0x00000002  [7:0] pad, angular padding in word angles
 0x08     RD_RECORDS       RO    0           [15:0] records written into the FIFO, wrapping
-0x09     RD_DROPS         RO    0           [15:0] records and markers dropped on the write side, and from release 1.1 those flushed by a core reset, saturating
+0x09     RD_DROPS         RO    0           [15:0] records and markers dropped on the write side or flushed by a core reset, saturating
 0x0A     TRACKS           RO    0           [15:0] rotations since the core reset, wrapping
 0x0B     TRACK_DROPS      RO    0           [15:0] records dropped at a full track, saturating
 0x0C     REGIONS          RO    0           [15:0] region words sent on the defect stream, wrapping
@@ -160,9 +161,8 @@ reset. The ring reads them from the copies of the last status round, which read
 later walk sets PEAK_CYCLES and PEAK_EVENTS.
 
 A record that enters the FIFO is counted in RD_RECORDS even when a clk_core
-reset flushes it before it is read. From release 1.1 (functional ECO 1)
-RD_DROPS then counts it as well, and it counts a flushed marker in the same
-way; in release 1.0 RD_DROPS does not count flushed entries.
+reset flushes it before it is read. RD_DROPS then counts it as well, and it
+counts a flushed marker in the same way.
 
 2.2 Detector settings
 ---------------------
@@ -200,7 +200,7 @@ Merge with no free forward entry                 Not made, counted in JOIN_LIMIT
 Frame for this node during rst_ring_n            Not taken; ring_out_valid is low.
 Word on rd_* during rst_rd_n                     Ignored.
 defect_ready during rst_core_n                   Ignored; defect_valid is low.
-FIFO entries not yet read at rst_core_n          Flushed. From release 1.1, RD_DROPS rises by the number of flushed records and
+FIFO entries not yet read at rst_core_n          Flushed. RD_DROPS rises by the number of flushed records and
                                                  markers in one step, within five clk_rd cycles of the start of
                                                  the reset.
 ===============================================  ==============================================================

@@ -281,14 +281,13 @@ through two-stage synchronizers. The write side writes a record only when it
 sees at least two free entries, so one entry is always left for a marker. A
 marker that finds no free entry waits in a holding register, and records that
 arrive while it waits are dropped. A second marker that arrives while one
-waits is dropped. Every dropped record or marker is counted in RD_DROPS. From
-release 1.1 (functional ECO 1) so is every record or marker that a reset of
-clk_core flushes from the FIFO unread: the read pointer's Gray copy keeps the
+waits is dropped. Every dropped record or marker is counted in RD_DROPS, and
+so is every record or marker that a reset of clk_core flushes from the FIFO
+unread: the read pointer's Gray copy keeps the
 last read position through the read side's reset until the write side
 holds, and one cycle after the write side first sees the read side not
 ready it adds the entries between that position and its write pointer to
-RD_DROPS; its write pointer clears with its hold, one cycle later than in
-release 1.0.
+RD_DROPS; its write pointer clears one cycle after its hold.
 
 The FIFO is reset as one unit (section 8).
 
@@ -355,8 +354,11 @@ An event belongs to one of two kinds of region. A single is a region of one
 event and has no table entry. Its key is (track, position). A table region has
 two or more events and a region-table entry. A region enters the table only
 when a second event joins it, so every live entry belongs to a region with an
-event on the previous or current track, and 512 entries always suffice while
-no join is refused.
+event on the previous or current track. An absorbed number keeps its entry
+until the end of the walk after its merge (section 5.5), so the 512 entries
+hold the live table regions and the numbers absorbed in the running and the
+previous walk. A join that needs a new entry when none is free is refused
+(section 5.10), even where the live regions alone would fit.
 
 5.3 Joining
 -----------
@@ -405,8 +407,9 @@ forward list, so that events that still carry it are resolved to the
 survivor. A forward entry made in walk T is kept to the end of walk T + 1,
 after which no stored event carries the number, and the number is freed. The
 forward list holds eight entries for the running walk and eight for the walk
-before. A merge that finds no free forward entry is not made, C[j] stays in X,
-and the refusal is counted in JOIN_LIMITS. When a number is absorbed, every
+before, so a walk makes at most eight merges. A merge that finds no free
+forward entry is not made, C[j] stays in X, and the refusal is counted in
+JOIN_LIMITS. When a number is absorbed, every
 forward entry that points to it is redirected to the survivor in the same
 step, so a label resolves in one look-up.
 
@@ -515,11 +518,9 @@ region word and its key address. A new entry's key is broadcast to every
 entry, and the entries behind its place shift by one in the same cycle. The
 window accepts one insertion per core cycle.
 
-The head leaves when its key is smaller than the release bound, the smallest
-key that any open region can still have. Release 1.0 took the smallest open
-key at the start of each walk and did not raise it while the walk ran.
-Release 1.1 (functional ECO 1) follows the open regions through the walk as
-section 5.11.1 gives. A region that finds the window full is dropped and
+The head leaves when its key is smaller than the release bound. The bound
+follows the open regions through each walk, never passes the key of an open
+region, and can stay below the smallest open key, as section 5.11.1 gives. A region that finds the window full is dropped and
 counted in REGION_DROPS. A head that leaves in the cycle of an insertion frees
 its entry for it.
 
@@ -527,8 +528,8 @@ Every region that leaves precedes every region still open, so the stream is
 in increasing key order whatever the timing, and a region is dropped only
 when the window is full.
 
-5.11.1 Release bound (release 1.1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+5.11.1 Release bound
+~~~~~~~~~~~~~~~~~~~~
 
 The key track of a region is its first track (section 3.5), and during walk T
 every open table region has a first track from T - 16 to T: a region that is
@@ -600,13 +601,18 @@ after the bound register, so a region is in the window before the bound can
 pass its key.
 
 The bound is exact to the track for ages 3 and more, and to 16 addresses, or
-to the lower address bound where that is larger, for ages 0 to 2. A region that closes behind an older open region still waits for
-it: the key order requires that. WINDOW_DEPTH (24) entries then hold the
-waiting regions, and further ones are dropped and counted.
+to the lower address bound where that is larger, for ages 0 to 2. It is
+therefore not always the smallest open key. While the oldest open regions
+are three or more tracks old, the bound stays at the start of their first
+track, so a region of that track that closes waits for every open region of
+the track, also for those with larger keys. For ages 0 to 2 the same holds
+within a 16-address bucket. A region that closes behind an open region with
+a smaller key waits for it, as the key order requires. WINDOW_DEPTH (24)
+entries hold the waiting regions, and further ones are dropped and counted.
 
 The counts take 17 x 10 flip-flops, the lower address bounds 3 x 9 and the
 bucket counts 3 x 32 x 5. The open term is formed in one register stage from
-the counts and the bound in a second, as in release 1.0.
+the counts and the bound in a second.
 
 5.12 Defect port
 ----------------
@@ -683,8 +689,8 @@ rst_ring_n      The ring node is reset and its registers return to their default
 
 The FIFO's reset is the OR of both sides' resets, each synchronized into the
 other domain. Both pointers are held at zero while either side is in reset,
-and the read side sees the FIFO empty. In release 1.1 the read pointer's
-Gray copy is the one exception: it keeps the last read position through a
+and the read side sees the FIFO empty. The read pointer's Gray copy is the
+one exception: it keeps the last read position through a
 read-side reset until the write side holds, so that the write side can
 count the flushed entries (section 4.5).
 
