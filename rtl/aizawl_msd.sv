@@ -182,7 +182,6 @@ module aizawl_msd #(
   msd_bundle_transfer #(
     .WIDTH (23)
   ) u_config_rd (
-    .test_mode          (test_mode),
     .source_clk         (clk_ring_tree),
     .source_rst_n       (ring_rst_n),
     .source_data        ({ring_detect_enable, ring_env_shift, ring_base_shift, ring_mp_ratio, ring_ta_level, ring_drop_level}),
@@ -199,7 +198,6 @@ module aizawl_msd #(
   msd_bundle_transfer #(
     .WIDTH (9)
   ) u_config_core (
-    .test_mode          (test_mode),
     .source_clk         (clk_ring_tree),
     .source_rst_n       (ring_rst_n),
     .source_data        ({ring_join_enable, ring_pad}),
@@ -231,7 +229,6 @@ module aizawl_msd #(
   msd_bundle_transfer #(
     .WIDTH (32)
   ) u_status_rd (
-    .test_mode         (test_mode),
     .source_clk        (clk_rd_tree),
     .source_rst_n      (rd_rst_n),
     .source_data       ({rd_drops, rd_records}),
@@ -244,7 +241,6 @@ module aizawl_msd #(
   msd_bundle_transfer #(
     .WIDTH (190)
   ) u_status_core (
-    .test_mode         (test_mode),
     .source_clk        (clk_core_tree),
     .source_rst_n      (core_rst_n),
     .source_data       ({depth_max, type_counts, peak_events, peak_cycles, walk_events, walk_cycles,

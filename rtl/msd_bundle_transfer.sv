@@ -5,8 +5,6 @@
 module msd_bundle_transfer #(
   parameter int WIDTH = 8
 ) (
-  input  logic             test_mode,
-
   // Source side
   input  logic             source_clk,
   input  logic             source_rst_n,
@@ -19,73 +17,124 @@ module msd_bundle_transfer #(
   output logic             destination_loaded
 );
 
-  logic             source_far_rst_n;
-  logic             source_link_rst_n;
-  logic             destination_far_rst_n;
-  logic             destination_link_rst_n;
+  logic             source_ready;
+  logic             source_hold;
+  logic             source_blocked;
+  logic             source_hold_seen;
+  logic             destination_ready;
+  logic             destination_hold;
+  logic             destination_blocked;
+  logic             destination_ready_seen;
+  logic             destination_hold_seen;
   logic             request;
   logic             request_synced;
+  logic             request_seen;
   logic             acknowledge;
   logic             acknowledge_synced;
+  logic             acknowledge_seen;
   logic             round_done;
+  logic             load;
   logic             copy;
   logic [WIDTH-1:0] holding;
 
   // ==========================================================================
-  // Link reset
+  // Reset handshake
   // ==========================================================================
 
-  // The toggles on both sides are reset together when either domain is
-  // reset, so that no stale toggle left in a synchronizer can start a copy
-  // while the holding register is being reloaded.
-  msd_reset_sync u_source_far_reset (
-    .clk        (source_clk),
-    .rst_port_n (destination_rst_n),
-    .test_mode  (test_mode),
-    .rst_n      (source_far_rst_n)
+  // Each side resets only its own registers and learns of the other side's
+  // reset from a hold level through two flops. A side leaves its reset not
+  // ready, becomes ready once it has seen the other side holding, and holds
+  // while it is not ready or while the other side is not ready. Each hold
+  // therefore lasts until the other side has seen it, and both sides clear
+  // their toggles synchronously while either one holds.
+  sync_2ff #(
+    .WIDTH       (2),
+    .RESET_VALUE (2'b00)
+  ) u_destination_state_sync (
+    .clk   (source_clk),
+    .rst_n (source_rst_n),
+    .d     ({destination_ready, destination_hold}),
+    .q     ({destination_ready_seen, destination_hold_seen})
   );
 
-  msd_reset_sync u_destination_far_reset (
-    .clk        (destination_clk),
-    .rst_port_n (source_rst_n),
-    .test_mode  (test_mode),
-    .rst_n      (destination_far_rst_n)
+  assign source_blocked = source_hold | ~destination_ready_seen;
+
+  always_ff @(posedge source_clk or negedge source_rst_n) begin
+    if (!source_rst_n) begin
+      source_ready <= 1'b0;
+      source_hold  <= 1'b1;
+    end else begin
+      source_ready <= source_ready | destination_hold_seen;
+      source_hold  <= ~(source_ready | destination_hold_seen) | ~destination_ready_seen;
+    end
+  end
+
+  sync_2ff #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_source_state_sync (
+    .clk   (destination_clk),
+    .rst_n (destination_rst_n),
+    .d     (source_hold),
+    .q     (source_hold_seen)
   );
 
-  assign source_link_rst_n      = source_rst_n & source_far_rst_n;
-  assign destination_link_rst_n = destination_rst_n & destination_far_rst_n;
+  assign destination_blocked = destination_hold | source_hold_seen;
+
+  always_ff @(posedge destination_clk or negedge destination_rst_n) begin
+    if (!destination_rst_n) begin
+      destination_ready <= 1'b0;
+      destination_hold  <= 1'b1;
+    end else begin
+      destination_ready <= destination_ready | source_hold_seen;
+      destination_hold  <= source_hold_seen | ~destination_ready;
+    end
+  end
 
   // ==========================================================================
   // Source side
   // ==========================================================================
 
+  // The toggles take one register more than the hold levels, so that a toggle
+  // cleared by a reset arrives no earlier than the hold that masks it.
   sync_2ff #(
     .WIDTH       (1),
     .RESET_VALUE (1'b0)
   ) u_sync_acknowledge (
     .clk   (source_clk),
-    .rst_n (source_link_rst_n),
+    .rst_n (source_rst_n),
     .d     (acknowledge),
     .q     (acknowledge_synced)
   );
 
-  assign round_done = (acknowledge_synced == request);
+  always_ff @(posedge source_clk or negedge source_rst_n) begin
+    if (!source_rst_n) begin
+      acknowledge_seen <= 1'b0;
+    end else begin
+      acknowledge_seen <= acknowledge_synced;
+    end
+  end
 
-  always_ff @(posedge source_clk or negedge source_link_rst_n) begin
-    if (!source_link_rst_n) begin
+  assign round_done = (acknowledge_seen == request);
+
+  // The holding register loads on the edge that toggles the request. Its
+  // enable is a register that resets low, so a reset never raises it.
+  always_ff @(posedge source_clk or negedge source_rst_n) begin
+    if (!source_rst_n) begin
+      load    <= 1'b0;
       request <= 1'b0;
-    end else if (round_done) begin
-      request <= ~request;
+    end else if (source_blocked) begin
+      load    <= 1'b0;
+      request <= 1'b0;
+    end else begin
+      load    <= round_done & ~load;
+      request <= request ^ load;
     end
   end
 
   // Holding register
-  // Loaded only with a request toggle, so it is steady whenever the far side
-  // may copy it. It has no reset, and it does not load while the link is in
-  // reset: a reset clears both toggles, which would otherwise reload it on
-  // every edge while the far side's copy enable is still being cleared.
   always_ff @(posedge source_clk) begin
-    if (round_done && source_link_rst_n) begin
+    if (load) begin
       holding <= source_data;
     end
   end
@@ -99,18 +148,28 @@ module msd_bundle_transfer #(
     .RESET_VALUE (1'b0)
   ) u_sync_request (
     .clk   (destination_clk),
-    .rst_n (destination_link_rst_n),
+    .rst_n (destination_rst_n),
     .d     (request),
     .q     (request_synced)
   );
 
-  assign copy = (request_synced != acknowledge);
+  always_ff @(posedge destination_clk or negedge destination_rst_n) begin
+    if (!destination_rst_n) begin
+      request_seen <= 1'b0;
+    end else begin
+      request_seen <= request_synced;
+    end
+  end
 
-  always_ff @(posedge destination_clk or negedge destination_link_rst_n) begin
-    if (!destination_link_rst_n) begin
+  assign copy = (request_seen != acknowledge) & ~destination_blocked;
+
+  always_ff @(posedge destination_clk or negedge destination_rst_n) begin
+    if (!destination_rst_n) begin
+      acknowledge <= 1'b0;
+    end else if (destination_blocked) begin
       acknowledge <= 1'b0;
     end else begin
-      acknowledge <= request_synced;
+      acknowledge <= request_seen;
     end
   end
 
