@@ -86,8 +86,9 @@ module msd_track_writer (
   // Break and start-up state
   // ==========================================================================
 
-  // break_previous resets high, so a clk_rd reset that is still held when the
-  // core leaves reset sets no break for a core that has no open regions.
+  // The FIFO's write-state synchronizer resets to ready, so break_request is
+  // low for two cycles after the core's reset. A clk_rd reset that is still
+  // held then raises it, and the core sets a break with no regions open.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       break_previous <= 1'b1;
