@@ -77,6 +77,7 @@ include flow/synth_rules.mk
 include flow/stages.mk
 include tests/netlist/targets.mk
 include tests/fifo_reset/targets.mk
+include tests/transfer_reset/targets.mk
 include tests/formal/targets.mk
 include scripts/views/views.mk
 include tests/occ/targets.mk
@@ -120,7 +121,7 @@ clock-reports: $(PNR_DIR)/6_final.odb $(HANDOFF_DIR)/aizawl_msd_ss_100C_1v60.spe
 	  test $$status -ne 0 && grep -q '^FAIL insertion delay: .*insertion_capture_ss.rpt: no row for clk_rd clk_rd tree' $(REPORT_DIR)/cases/insertion_delay.out
 
 own-checks: check-floorplan check-floorplan-case check-floorplan-routed-case netsim netsim-cases clock-reports view-reports views-cases \
-            fifo-reset fifo-reset-case occ-timed occ-timed-case mutant-proofs mutant-proofs-case
+            fifo-reset fifo-reset-case transfer-reset transfer-reset-case occ-timed occ-timed-case mutant-proofs mutant-proofs-case
 
 # ============================================================================
 # Sign-off

@@ -1,0 +1,22 @@
+# ----------------------------------------------------------------------------
+# sdf.tcl  Delays and timing checks of the unit
+# ----------------------------------------------------------------------------
+
+# sta -exit tests/transfer_reset/sdf.tcl, with LIBERTY, UNIT_NETLIST and SDF_FILE set
+
+read_liberty $::env(LIBERTY)
+read_verilog $::env(UNIT_NETLIST)
+link_design msd_bundle_transfer
+
+# clk_ring to clk_rd, as u_config_rd
+create_clock -name source_clk      -period 40.0 [get_ports source_clk]
+create_clock -name destination_clk -period 10.0 [get_ports destination_clk]
+set_clock_groups -asynchronous -group source_clk -group destination_clk
+set_load 0.02 [all_outputs]
+
+write_sdf -divider . -include_typ -digits 4 -no_timestamp $::env(SDF_FILE)
+if {![file exists $::env(SDF_FILE)] || [file size $::env(SDF_FILE)] == 0} {
+  puts "FAIL sdf: write_sdf gave no delays"
+  exit 1
+}
+puts "SDF $::env(SDF_FILE)"
