@@ -263,8 +263,11 @@ registers out of chain 5; each chain keeps its ends.
 
 rst_rd_n, rst_core_n and rst_ring_n are asynchronous and active low. Each
 may be asserted alone, at any time, and is released through a two-stage
-synchronizer in its own domain, while the other domains keep running. No
-port accepts a transfer while the logic behind it is in reset. The behavior
+synchronizer in its own domain, while the other domains keep running. A
+reset clears only registers of its own domain. The configuration and status
+transfers learn of it through levels synchronized in the other domains, so
+an asserted reset never changes another domain's registers asynchronously.
+No port accepts a transfer while the logic behind it is in reset. The behavior
 of each port during its domain's reset is given below.
 
 ============  ==================================================================

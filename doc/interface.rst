@@ -185,6 +185,9 @@ Window insertion and head release in one cycle   Both happen. The inserted key i
 Insertion into a full window                     The region is dropped and counted in REGION_DROPS.
 Ring write during a configuration transfer       The round in flight carries the old bundle. The write reaches the
                                                  far domain with the next round, whole.
+Reset of a transfer's source during a round      The destination keeps the bundle it holds or takes the round's
+                                                 bundle whole. The rounds resume once both sides have seen the
+                                                 reset.
 Ring read of a counter during a status round     The read returns the copy of the last completed round.
 Region read while its update is pending          The read returns the pending update (forwarding register).
 Two wrap or step joins naming one region         Joins apply in the order of plan section 5.8 and 5.9; a join of a

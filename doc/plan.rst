@@ -104,8 +104,10 @@ runs on scan_clk in shift and capture.
 
 rst_rd_n, rst_core_n and rst_ring_n are asynchronous and active low. Each is
 asserted asynchronously and released through a two-stage synchronizer in its
-own domain. In test_mode each synchronizer is bypassed by its reset port. What
-a reset of one domain alone does is given in section 8.
+own domain. In test_mode each synchronizer is bypassed by its reset port. A
+synchronized reset clears only registers of its own domain. The other domains
+learn of it through synchronized handshake levels (section 6.2). What a reset
+of one domain alone does is given in section 8.
 
 3 Formats
 =========
@@ -643,14 +645,26 @@ ring_out_valid low.
 -----------------------------
 
 Configuration crosses from clk_ring to clk_rd and to clk_core, and status
-crosses back, by a toggle request and acknowledge handshake. Each transfer
-copies its whole bundle from a holding register, so the far side sees old or
-new values, never a mix. The transfers repeat without end, so a domain that
-leaves reset receives the current configuration within one round. A register
-write takes effect in the far domains within ten clk_ring cycles. The clk_rd
-side marks its configuration loaded after its first round since its reset. A
-reset of either side restarts the handshake from its reset state on both
-sides, and a ring reset does not clear the clk_rd side's loaded mark.
+crosses back, by a toggle request and acknowledge handshake. The source loads
+a holding register on the edge that toggles the request, and the far side
+copies the whole bundle from it once the toggle has arrived, so the far side
+sees old or new values, never a mix. The transfers repeat without end, so a
+domain that leaves reset receives the current configuration within one round.
+A register write takes effect in the far domains within ten clk_ring cycles.
+The clk_rd side marks its configuration loaded after its first round since
+its reset.
+
+Each side of a transfer is reset only by its own domain's reset. The sides
+exchange ready and hold levels, each through two flops. A side leaves its
+reset not ready, becomes ready once it has seen the other side holding, and
+holds while it is not ready or while the other side is not ready, so every
+hold lasts until the other side has seen it. Both sides clear their toggles
+synchronously while either one holds, and the handshake then restarts from
+its reset state on both sides. Each toggle passes two flops and one more
+register, so that a toggle cleared by a reset arrives after the hold that
+masks it. A reset therefore never changes the far side's copy or load enable
+asynchronously. The destination keeps its bundle through a reset of the
+source, and a ring reset does not clear the clk_rd side's loaded mark.
 
 7 Registers
 ===========
@@ -687,10 +701,12 @@ rst_ring_n      The ring node is reset and its registers return to their default
                 completes.
 ==============  ===========================================================================
 
-The FIFO's reset is the OR of both sides' resets, each synchronized into the
-other domain. Both pointers are held at zero while either side is in reset,
-and the read side sees the FIFO empty. The read pointer's Gray copy is the
-one exception: it keeps the last read position through a
+A bundle transfer keeps the bundle at its destination through a reset of its
+source and restarts its handshake once both sides have seen the reset
+(section 6.2). The FIFO's reset is the OR of both sides' resets, each
+synchronized into the other domain. Both pointers are held at zero while
+either side is in reset, and the read side sees the FIFO empty. The read
+pointer's Gray copy is the one exception: it keeps the last read position through a
 read-side reset until the write side holds, so that the write side can
 count the flushed entries (section 4.5).
 

@@ -233,8 +233,9 @@ The test command, which CI runs, is:
     make ci
 
 It runs the model's unit tests, checks the committed cases against their
-generator, runs the clock controller simulation and the event FIFO's
-one-side reset runs (with their broken copies), runs `signoff` on lock,
+generator, runs the clock controller simulation, the event FIFO's
+one-side reset runs (with their broken copies) and the timed far-side reset
+runs of a bundle transfer (with the earlier transfer), runs `signoff` on lock,
 design, bench, coverage and mutants, applies the ECO's patches to a copy
 of the tree and runs `signoff` on its lock, design and bench, its bench with
 release_in_walk and its FIFO reset runs, synthesizes, runs the flow through
@@ -250,6 +251,7 @@ and tally; a group that leaves no tally fails the run. Other targets:
 | `make bench-misses` | the three runs of the model's exact rule, which today's merger fails (outside CI) |
 | `make occ` | clock controller simulation on RTL |
 | `make fifo-reset` | event FIFO one-side reset runs |
+| `make transfer-reset` | one bundle transfer mapped to cells with SDF at ss, the far reset swept across its copy and load edges with timing checks |
 | `make mutant-proofs` | equivalence proofs of the surviving mutants |
 | `make synth` | synthesis into build/synth |
 | `make place` | floorplan, grid, global placement, scan stitching and repair |
@@ -257,7 +259,7 @@ and tally; a group that leaves no tally fails the run. Other targets:
 | `make views` | GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, clock latency, reports |
 | `make clock-reports` | insertion delay and skew of every tree in every mode at ss and ff |
 | `make occ-timed` | clock controllers on RTL and on the routed netlist with SDF at ss and ff |
-| `make own-checks` | floorplan check, netlist simulations, clock reports, view reports, FIFO resets, timed controllers, mutant proofs, and their bad cases |
+| `make own-checks` | floorplan check, netlist simulations, clock reports, view reports, FIFO resets, transfer resets, timed controllers, mutant proofs, and their bad cases |
 | `make eco1-src`, `make eco1-bench`, `make eco1-fifo-reset` | release 1.1: the patched copy of the tree, its bench with release_in_walk, its FIFO reset runs |
 | `make eco1-gds`, `make eco1-views`, `make eco1-own-checks` | release 1.1: the ECO stages on release 1.0's final database, its views, its own checks |
 | `make eco1-mutant-proofs`, `make eco1-mutant-proofs-case` | release 1.1: the surviving merger mutants proved equal on its merger, and three unequal copies that the proofs reject |
