@@ -261,16 +261,18 @@ if {$sdc_mode in {flow func}} {
 
     # ---- clk_ring and clk_rd
 
-    # Configuration into clk_rd: the request toggle and the ring's reset enter synchronizers, and the
-    # holding register is copied only after the synchronized request, while it stays steady until the
-    # acknowledge returns. Status from clk_rd: the acknowledge toggle and the ring's reset enter
-    # synchronizers. One clk_rd period settles the held data before the request lands.
+    # Configuration into clk_rd: the request toggle and the ring side's handshake levels enter
+    # synchronizers, and the holding register is copied only after the synchronized request, while it
+    # stays steady until the acknowledge returns. Status from clk_rd: the acknowledge toggle and the
+    # ring side's handshake levels enter synchronizers. One clk_rd period settles the held data before
+    # the request lands.
     set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk_ring] -to [get_clocks clk_rd]
     set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_rd]    ;# request/acknowledge
 
-    # Status into clk_ring: the request toggle and the clk_rd side's reset enter synchronizers, and the
-    # held counters are copied only after the synchronized request. Configuration from clk_ring: the
-    # acknowledge toggle and the clk_rd side's reset enter synchronizers. Bound to one clk_rd period.
+    # Status into clk_ring: the request toggle and the clk_rd side's handshake levels enter
+    # synchronizers, and the held counters are copied only after the synchronized request.
+    # Configuration from clk_ring: the acknowledge toggle and the clk_rd side's handshake levels enter
+    # synchronizers. Bound to one clk_rd period.
     set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk_rd] -to [get_clocks clk_ring]
     set_false_path -hold -from [get_clocks clk_rd] -to [get_clocks clk_ring]    ;# request/acknowledge
 

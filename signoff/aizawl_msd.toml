@@ -139,8 +139,8 @@ reason = "the tester strobes the defect stream one scan_clk period after the cap
 # so these are the last registers of the chains of the current layout.
 [[crossing]]
 scheme = "static"
-from   = ["u_fifo.entry", "u_fifo.rd_drops", "u_fifo.u_write_pointer_sync.q", "u_merger.splits",
-          "u_merger.join_limits", "u_rtab.u_ram_hi.rdata", "u_tbuf.u_buf_a_hi.rdata"]
+from   = ["u_fifo.entry", "u_fifo.rd_drops", "u_config_core.request_seen", "u_merger.age_bucket",
+          "u_merger.join_limits", "u_port.regions", "u_tbuf.u_buf_a_hi.rdata"]
 to     = ["scan_out"]
 modes  = ["capture"]
 reason = "the tester strobes scan_out only after the capture window, when the domain's gate is closed again and the chain's last register holds"
@@ -148,8 +148,8 @@ reason = "the tester strobes scan_out only after the capture window, when the do
 # Function: chain ends
 [[crossing]]
 scheme = "other"
-from   = ["u_fifo.entry", "u_fifo.rd_drops", "u_fifo.u_write_pointer_sync.q", "u_merger.splits",
-          "u_merger.join_limits", "u_rtab.u_ram_hi.rdata", "u_tbuf.u_buf_a_hi.rdata", "u_ring.ring_out_data"]
+from   = ["u_fifo.entry", "u_fifo.rd_drops", "u_config_core.request_seen", "u_merger.age_bucket",
+          "u_merger.join_limits", "u_port.regions", "u_tbuf.u_buf_a_hi.rdata", "u_ring.ring_out_addr"]
 to     = ["scan_out"]
 modes  = ["func"]
 reason = "scan_out is strobed only in shift and after capture, so its value in function is never observed"
@@ -159,11 +159,6 @@ reason = "scan_out is strobed only in shift and after capture, so its value in f
 scheme = "reset"
 from   = ["rst_rd_n", "rst_core_n", "rst_ring_n"]
 reason = "each reset port is asserted asynchronously and released through its own domain's two-stage synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from   = ["u_reset_rd.u_sync.q", "u_reset_core.u_sync.q", "u_reset_ring.u_sync.q"]
-reason = "a domain's synchronized reset clears the far side of each bundle transfer at once and is released there through the transfer's own two-stage synchronizer"
 
 # Capture triggers
 [[crossing]]
@@ -193,7 +188,15 @@ reason   = "a FIFO word is read only after the Gray write pointer that passes it
 scheme = "synchroniser"
 from   = ["u_config_rd.request", "u_config_rd.acknowledge", "u_config_core.request", "u_config_core.acknowledge",
           "u_status_rd.request", "u_status_rd.acknowledge", "u_status_core.request", "u_status_core.acknowledge"]
-reason = "request and acknowledge toggles, each through two flops"
+reason = "request and acknowledge toggles, each through two flops and one register more, so that a toggle cleared by a reset arrives after the hold level that masks it"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_rd.source_hold", "u_config_rd.destination_ready", "u_config_rd.destination_hold",
+          "u_config_core.source_hold", "u_config_core.destination_ready", "u_config_core.destination_hold",
+          "u_status_rd.source_hold", "u_status_rd.destination_ready", "u_status_rd.destination_hold",
+          "u_status_core.source_hold", "u_status_core.destination_ready", "u_status_core.destination_hold"]
+reason = "reset handshake levels through two flops each; a side resets only its own registers and learns of the other side's reset from these levels, and each hold lasts until the other side has seen it"
 
 [[crossing]]
 scheme   = "qualified"
