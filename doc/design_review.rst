@@ -272,3 +272,126 @@ bench runs are named as above.
      - low
      - Reworded (plan 5.11.1).
      - none (wording)
+
+4 Merger capacity and transfer resets
+=====================================
+
+The cases below were worked on the RTL that the tree now holds, as bench
+runs or timed runs that fail on it, and each was compared with the
+requirements. The cost figures of M1 and M2 come from trial synthesis of
+the structures alone (yosys with abc, sky130_fd_sc_hd at the typical
+corner, no constraints) and from the reference model's walk with each
+structure beside it, as runs/13-new-run.rst gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - M1
+     - 36 three-track regions of track 1 close in walk 4 behind a
+       twelve-track region keyed (1, 36), the only open region. The bound
+       stays at (1, 0), the start of the oldest open track, so the window
+       keeps 24 and drops 13, where the requirements let all 36 leave.
+     - high
+     - None yet. An exact bound needs the open keys in key order outside
+       the region table, since the walk can close the smallest open key
+       in every step. A bit per age and key address (17 x 512) gives the
+       exact bound, checked at every step of 160 random walks, but costs
+       about 39,700 cells against the specification's 74,000-cell ceiling
+       for a block of about 60,600. No memory is free. Plan 5.11.1 states
+       the bound that holds. Listed as open.
+     - closed_behind (make bench-misses, fails)
+   * - M2
+     - One defect on track 3 bridges ten two-track regions, so the walk
+       needs nine merges and the eight-entry forward list refuses the
+       ninth. In a second case eight absorbed numbers keep their entries
+       for the next walk, so eight joins are refused beside 504 live
+       regions.
+     - high
+     - None yet. Freeing an absorbed number at once needs forward entries
+       tagged with the walk and the list position they cover. With such
+       entries the table holds only live regions, but a case of 128
+       nested regions needs 128 forward entries at once, about 18,600
+       cells, and the plan bounds the need only at 1,024. Plan 5.2 and 5.5
+       state the capacity that holds. Listed as open.
+     - many_merges, absorbed_entries (make bench-misses, fail)
+   * - M3
+     - A ring reset asserted inside the setup window of the clk_rd edge
+       that copies u_config_rd's bundle cleared the copy enable through
+       the far side's link reset, so the destination flops could keep,
+       take or lose each bit (a timed run tore the bundle in 27 of 251
+       trials, and the holding load in 56 of 251).
+     - high
+     - Each side is reset by its own reset alone and the sides exchange
+       ready and hold levels, so a reset reaches the far side only as a
+       synchronized level that clears the toggles synchronously (plan
+       6.2).
+     - make transfer-reset (502 trials, none torn);
+       transfer_link_reset_async (the old transfer, rejected)
+
+5 Review of the transfers' reset handshake
+==========================================
+
+Plan 6.2 and 8, as changed for finding M3, were reviewed from the
+requirements and the plan alone, with cases of either reset in each phase
+of a round, one-cycle, back-to-back and overlapping resets, both orders of
+release at power-up, and a register write in the cycle of a reset. No
+deadlock and no torn copy was found in those cases. The findings below were
+then checked against the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - H1
+     - A source reset in the cycle before the far side copies could change
+       the holding register during the copy, if the holding register were
+       reset.
+     - medium
+     - The holding register has no reset and loads only on the edge that
+       toggles the request, from an enable register that resets low. Plan
+       6.2 now says so.
+     - make transfer-reset (source reset swept across the copy edge)
+   * - H2
+     - With a metastable hold synchronizer the cleared toggle can arrive in
+       the same cycle as the hold, not after it.
+     - low
+     - The copy, the acknowledge and the request are masked in that same
+       cycle by the hold synchronizer's output, and the toggles pass one
+       register more. Plan 6.2 now says so.
+     - make transfer-reset
+   * - H3
+     - A clk_rd reset clears the event FIFO's write pointer copy at once, so
+       the core could sample a mixed Gray value before it sees the reset
+       and read a stale entry.
+     - medium
+     - None needed: the write position passes one register after its
+       synchronizer, and the read side is blocked in the cycle that the
+       write side's hold arrives through its own synchronizer, so a mixed
+       pointer is never used. Plan 4.5 now says so.
+     - FIFO one-side reset runs (pointer bits resolved late, 2,560 cases)
+   * - H4
+     - The core has no loaded mark. After a core reset the writer can join
+       the first records of track 1 with the default padding, since the
+       configuration arrives up to ten clk_ring cycles after the release.
+     - low
+     - Not taken. Listed as open.
+     - listed as open
+   * - H5
+     - A PADDING write takes effect in the writer at once but in the merger
+       only at the next walk, so a track stored across the write can be
+       walked with a padding its events were not joined with, and an
+       overlap can be missed.
+     - low
+     - Not taken: software changes PADDING between scans. Listed as open.
+     - listed as open

@@ -291,6 +291,11 @@ holds, and one cycle after the write side first sees the read side not
 ready it adds the entries between that position and its write pointer to
 RD_DROPS; its write pointer clears one cycle after its hold.
 
+The read side takes the write position one register after its
+synchronizer, and it is blocked in the cycle that the write side's hold
+level arrives through its own synchronizer, so a pointer that a clk_rd
+reset clears at once is never read as a mix of old and new bits.
+
 The FIFO is reset as one unit (section 8).
 
 5 Core (clk_core)
@@ -661,10 +666,13 @@ holds while it is not ready or while the other side is not ready, so every
 hold lasts until the other side has seen it. Both sides clear their toggles
 synchronously while either one holds, and the handshake then restarts from
 its reset state on both sides. Each toggle passes two flops and one more
-register, so that a toggle cleared by a reset arrives after the hold that
-masks it. A reset therefore never changes the far side's copy or load enable
-asynchronously. The destination keeps its bundle through a reset of the
-source, and a ring reset does not clear the clk_rd side's loaded mark.
+register, so that a toggle cleared by a reset arrives no earlier than the
+hold that masks it, and the copy and the toggles are masked in the cycle
+that the hold synchronizer's output rises. The holding register has no reset
+and loads only on the edge that toggles the request, from an enable register
+that resets low. A reset therefore never changes the far side's copy or
+load enable asynchronously. The destination keeps its bundle through a reset
+of the source, and a ring reset does not clear the clk_rd side's loaded mark.
 
 7 Registers
 ===========
