@@ -36,12 +36,21 @@ module aizawl_msd_tb;
   localparam logic [7:0] REG_CONTROL       = 8'h01;
   localparam logic [7:0] REG_DETECT        = 8'h02;
   localparam logic [7:0] REG_PADDING       = 8'h03;
+  localparam logic [7:0] REG_RD_RECORDS    = 8'h08;
+  localparam logic [7:0] REG_RD_DROPS      = 8'h09;
+  localparam logic [7:0] REG_TRACKS        = 8'h0A;
   localparam logic [7:0] REG_REGIONS       = 8'h0C;
   localparam logic [7:0] REG_REGION_DROPS  = 8'h0D;
+  localparam logic [7:0] REG_TYPE_COUNTS   = 8'h10;
   localparam logic [7:0] REG_WALK_CYCLES   = 8'h12;
   localparam logic [7:0] REG_WALK_EVENTS   = 8'h13;
   localparam logic [7:0] REG_PEAK_CYCLES   = 8'h14;
   localparam logic [7:0] REG_PEAK_EVENTS   = 8'h15;
+
+  // Status reads at clk_ring edges 5 to 10 after a ring reset
+  localparam int         STATUS_PROBES     = 6;
+  localparam logic [7:0] STATUS_PROBE_ADDR [STATUS_PROBES] =
+    '{REG_REGIONS, REG_RD_DROPS, REG_TYPE_COUNTS, REG_RD_RECORDS, REG_TRACKS, REG_RD_RECORDS};
 
   localparam logic [31:0] ID_VALUE         = 32'h4D53_4401;
   localparam logic [31:0] CONTROL_RESET    = 32'h0000_0003;
@@ -72,6 +81,7 @@ module aizawl_msd_tb;
   localparam logic [2:0] CHECK_COUNTER     = 3'd2;
   localparam logic [2:0] CHECK_AFTER_CORE  = 3'd3;
   localparam logic [2:0] CHECK_AFTER_RING  = 3'd4;
+  localparam logic [2:0] CHECK_RING_ZERO   = 3'd5;
 
   typedef struct packed {
     logic [1:0]  kind;
@@ -564,6 +574,15 @@ module aizawl_msd_tb;
             @(posedge clk_ring);
             #(DRIVE_DELAY);
           end
+
+          // Status reads up to the tenth edge after release, where no round
+          // can have completed, alternating between the two status domains
+          for (int i = 0; i < STATUS_PROBES; i++) begin
+            probe = make_frame(1'b0, 1'b0, 4'd0, STATUS_PROBE_ADDR[i], 32'h0, CHECK_RING_ZERO, '0, 32'(i + 5));
+            ring_drive(probe);
+            @(posedge clk_ring);
+            #(DRIVE_DELAY);
+          end
           ring_idle();
         end
         else
@@ -620,6 +639,10 @@ module aizawl_msd_tb;
         if ((data & op.mask) !== op.value)
           fail($sformatf("final check of register 0x%02h: expected 0x%08h under mask 0x%08h, got 0x%08h",
                          op.addr, op.value, op.mask, data));
+      CHECK_RING_ZERO:
+        if (data !== 32'h0)
+          fail($sformatf("status read of 0x%02h at clk_ring edge %0d after the ring reset gave 0x%08h, expected 0",
+                         op.addr, op.value, data));
       // A status round may or may not have completed since the core reset
       CHECK_AFTER_CORE:
         if (data !== 32'h0 && data !== last_read[op.addr])
