@@ -41,7 +41,10 @@ The self-checking testbench (``tb/aizawl_msd_tb.sv``) was written from the
 specification alone. It replays a run's stimulus, applies its schedule,
 compares the defect stream word for word, and reads the counters through the
 ring at the end. It also checks the ring frame rules in every cycle, the
-valid/ready rules of the defect stream, and the reset rules of each port. At
+valid/ready rules of the defect stream, and the reset rules of each port.
+After every ring reset it reads a status register of each domain in turn at
+clk_ring edges 5 to 10 after rst_ring_n rises, and each read must return 0,
+since no status round can have completed by the tenth edge. At
 the end of every run WALK_CYCLES must lie between two cycles per event of
 WALK_EVENTS and that figure plus 52, and PEAK_CYCLES must be at least two
 cycles per event of PEAK_EVENTS.
@@ -87,7 +90,8 @@ reset_rd           rst_rd_n in mid-track: partial track dropped, break walk. An 
 reset_core         rst_core_n in mid-track: sent regions stay sent, open ones are lost, track
                    numbers restart, an access in the first cycle after the reset.
 reset_ring         rst_ring_n in mid-traffic: PADDING back to its default, reads in the first
-                   ring cycle after the reset and after a status round. One word is taken
+                   ring cycle after the reset and after a status round, and status reads
+                   of both domains that must return 0 up to the tenth edge. One word is taken
                    by a capture pulse pair on clk_rd, and at the end ring frames pass the
                    node on scan_clk in capture while clk_ring stands still.
 ring_config        Padding, joining, the missing-pulse ratio and detection enable changed
@@ -405,6 +409,28 @@ never loads pad_walk, and the search reports it at step 8 after reset. The
 other (tests/cases/table_written_while_idle) inverts table_wdata while
 table_write is low and makes the region table write in every cycle, and the
 table proof reports it at step 1.
+
+The draw on release 1.1's tree also left two control mutants of the bundle
+transfers' reset handshake, both on the ring side. Neither is equal to the
+design. Each makes the ring side ready before the far side's hold has passed
+both flops since the ring reset, so the first status round after a ring reset
+completes early, and every later round keeps the offset. A status register
+then returns its count at a read that the interface description requires to
+return 0. The status reads after each ring reset (section 1) catch both in
+reset_ring, as given below.
+
+=======  ==============================================  ======================================  ===========
+Mutant   Change                                          First failing read in reset_ring        Round
+=======  ==============================================  ======================================  ===========
+0        u_status_rd's hold synchronizer: the first      RD_RECORDS at clk_ring edge 10 gives    one edge
+         flop loses its reset, so it samples the far     0x0000000a, not 0                       early
+         side's hold during the ring reset
+104      u_status_core's ready rises one edge after      TRACKS at clk_ring edge 9 gives         two edges
+         the ring reset, without the far side's hold     0x00000002, not 0                       early
+=======  ==============================================  ======================================  ===========
+
+The sign-off mutant run counts both as caught, which leaves 30 of 30 and 19
+of 20 in control logic, with survivor 111 of the merger as above.
 
 8 Functional ECO 1 (release 1.1)
 ================================
