@@ -160,16 +160,12 @@ reset. The ring reads them from the copies of the last status round, which read
 0 after a ring reset until that round completes. On a tie in event count the
 later walk sets PEAK_CYCLES and PEAK_EVENTS.
 
-The first status round after a ring reset cannot complete before the tenth
-clk_ring edge after rst_ring_n rises, so a status read taken at any of the
-first ten edges returns 0. The ring side of each transfer first acts at the
-third edge, where the first of its two flops samples the far side's hold. It
-sees the hold at the fourth edge and becomes ready at the fifth. The far side
-then needs five of its own edges (two flops, its hold register, the load
-enable and the request toggle), and at 100 MHz or 83.3 MHz the fifth comes
-after the sixth clk_ring edge. The toggle is therefore sampled first at the
-seventh edge and has passed two flops and one more register at the ninth, and
-the copy is taken at the tenth, where a read still returns the old value.
+The first status round after a ring reset completes no earlier than the
+tenth clk_ring edge after rst_ring_n rises, with the clocks at their nominal
+frequencies and each synchronizer taking two edges of its clock, so a status
+read taken at any of the first ten edges returns 0. A synchronizer that
+resolves a changing input at its first edge can bring the round one edge
+earlier.
 
 A record that enters the FIFO is counted in RD_RECORDS even when a clk_core
 reset flushes it before it is read. RD_DROPS then counts it as well, and it
