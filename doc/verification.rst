@@ -112,7 +112,7 @@ Three more runs take their expectations from the model's exact rule. Under
 it the release bound is the smallest key that an open region can still have,
 exact to the address at every age, and a join is refused only when the live
 regions do not fit the 512-entry table. Absorbed numbers hold no entry, and a
-walk may make any number of merges. The merger of release 1.1 fails these
+walk may make any number of merges. The merger fails these
 runs, so they are not among the bench runs or in CI. ``make bench-misses``
 builds the bench, runs the three and fails when any of them fails. Their
 clean words are exactly +20 and -20 with no strobe, and a defect word has all
@@ -123,7 +123,7 @@ are listed below. Region words are counted after a window of WINDOW_DEPTH
 entries, which drops a region that finds it full.
 
 =================  ========================================  ====================  ====================
-Run                Content                                   Release 1.1           Exact rule
+Run                Content                                   Merger of the tree    Exact rule
 =================  ========================================  ====================  ====================
 closed_behind      36 three-track regions close in walk 4    24 words,             37 words,
                    behind an open twelve-track region keyed  REGION_DROPS 13       REGION_DROPS 0
@@ -220,15 +220,9 @@ records taken and flushed, and nothing else may raise it. The read side must
 show empty during its own reset and within four clk_core edges of a
 write-side reset, and at least 40 records must pass after each reset.
 
-On release 1.0's RTL (commit ``78c45d5``) all 2,560 cases passed under the
-checks of that release, which did not ask for flushed entries to be counted;
-the run showed that the two or three records taken before the write side
-sees a read-side reset were flushed and counted in RD_RECORDS only. Release
-1.1 (functional ECO 1, its FIFO patch in eco/patches) counts them, and its
-copy of this bench (make eco1-fifo-reset, eco1-fifo-reset-case) holds it to
-the checks above. The results of that copy are given below. The first line
-is the patched RTL. The other three are broken copies made at run time,
-which must fail.
+``make fifo-reset`` and ``make fifo-reset-case`` give the results below.
+The first line is the FIFO of the tree. The other three are broken copies
+made at run time, which must fail.
 
 =============================================  =====================================================
 FIFO                                           Result
@@ -410,7 +404,7 @@ other (tests/cases/table_written_while_idle) inverts table_wdata while
 table_write is low and makes the region table write in every cycle, and the
 table proof reports it at step 1.
 
-The draw on release 1.1's tree also left two control mutants of the bundle
+The draw on the tree also left two control mutants of the bundle
 transfers' reset handshake, both on the ring side. Neither is equal to the
 design. Each makes the ring side ready before the far side's hold has passed
 both flops since the ring reset, so the first status round after a ring reset
@@ -432,18 +426,15 @@ Mutant   Change                                          First failing read in r
 The sign-off mutant run counts both as caught, which leaves 30 of 30 and 19
 of 20 in control logic, with survivor 111 of the merger as above.
 
-8 Functional ECO 1 (release 1.1)
-================================
+8 Release bound and flush count
+===============================
 
-Release 1.1 is release 1.0's final database with two changes patched in by
-the ECO stages (``eco/``): the merger's release bound follows the open
-regions during a walk (plan 5.11.1), and the event FIFO counts in RD_DROPS
-the entries that a read-side reset flushes (plan 4.5). The RTL and test
-changes are the patches in ``eco/patches``; ``make eco1-src`` applies them to
-a copy of the frozen tree, and every check below runs on that copy.
+The merger raises the release bound while a walk runs (plan 5.11.1), and
+the event FIFO counts in RD_DROPS the entries that a read-side reset
+flushes (plan 4.5). The checks below hold the design to both.
 
 ===============================  ==================================================================
-Check                            What it holds the change to
+Check                            What it holds the design to
 ===============================  ==================================================================
 Reference model unit tests       The bound never passes an open key: six seeded runs of 40 random
                                  tracks with scratches that split at the age limit, wrap joins and
@@ -452,50 +443,26 @@ Reference model unit tests       The bound never passes an open key: six seeded 
                                  equal the open regions by age. A merge takes no tail of a region not
                                  yet extended (review finding E1), seen failing on a model that takes
                                  every tail.
-Bench, twelve runs               The patched bench passes all twelve runs of release 1.0's list on the
-                                 ECO's RTL, with the same stream and counters as release 1.0.
-                                 table_fill drops 480 regions and backpressure 34, as in release 1.0.
 Bench, release_in_walk           An old region closes at the start of a walk and 200 younger regions
-                                 close behind it in the same walk. Release 1.1 drops none and sends all
-                                 201 in key order. Release 1.0's bench run on this case fails: 177
-                                 regions are dropped. The sign-off command takes it as an extra bench
-                                 (the bench holds twelve runs at most), which counts for coverage and
-                                 mutants; ``make eco1-bench`` runs it with the twelve.
+                                 close behind it in the same walk. None is dropped and all 201 leave
+                                 in key order; a bound taken only at walk starts drops 177. The
+                                 sign-off command takes the run as an extra bench (the bench holds
+                                 twelve runs at most), which counts for coverage and mutants.
+Bench, exact-rule runs           closed_behind, many_merges and absorbed_entries (section 2) fail:
+                                 the bound is not the smallest open key and joins are refused while
+                                 the live regions would fit. ``make bench-misses`` runs them.
 FIFO one-side resets             Section 5: RD_DROPS rises by exactly the records not taken plus those
                                  taken and flushed; a FIFO that does not count them fails.
 ===============================  ==================================================================
 
-Release 1.1's mutant draw leaves one control mutant alive, number 110:
-walk_start stuck at 1 where pad_walk is loaded, which loads pad_walk in
-every idle cycle, the change of section 7's mutant 111. ``make
-eco1-mutant-proofs`` runs section 7's three proofs on release 1.1's merger
-from the patched copy of tests/formal (patch 0003). Its miter holds the
-new registers equal in both copies (count_track, the 17 age counts, the
-three lower address bounds, the 96 bucket counts and the bound's term
-registers) in place of release 1.0's bound terms; the counts take a step's
-keys only with d_valid, which is low while pad_walk's registers may
-differ, so they need no window. The merger's own checks of its age counts
-are removed from the miter, since its free inputs break them and they are
-not part of the equivalence. Results on the patched tree of commit
-``3a780c9`` (search and proof together; the proof's time limit in the
-patched copy is 2,400 s, since pad_walk_table took 1,025 s of the 1,200 s
-limit in a first run):
-
-=======  ==============================================  ======================================  =======  =========
-Mutant   Change                                          Result                                  Depth    Time
-=======  ==============================================  ======================================  =======  =========
---       section 7's mutant 108 (forward_full), which    equal at every merger output in every   k = 2    531 s
-         release 1.1's draw does not make                cycle
-110      pad_walk is loaded in every idle cycle          equal at every strobed output           k = 2    607 s
-110      the same, with each copy's region table and     equal at every other merger output and  k = 2    1,118 s
-         its SRAMs inside the check                      both watched table words in every
-                                                         cycle; the insert word and key compared
-                                                         only with insert_valid
-=======  ==============================================  ======================================  =======  =========
-
-The window side of mutant 110 rests on reading the RTL, as for mutant 111
-in section 7. ``make eco1-mutant-proofs-case`` rejects section 7's two
-unequal copies on release 1.1's merger and a third
+``make mutant-proofs`` runs section 7's proofs on the merger with the
+bound's registers (count_track, the 17 age counts, the three lower address
+bounds, the 96 bucket counts and the bound's term registers) held equal in
+both copies; the counts take a step's keys only with d_valid, which is low
+while pad_walk's registers may differ, so they need no window. The merger's
+own checks of its age counts are left out of the miter, since its free
+inputs break them and they are not part of the equivalence. ``make
+mutant-proofs-case`` also rejects a third unequal copy
 (tests/cases/oldest_age_dropped) whose age-15 counts are lost as a walk
 starts: its bound differs only after a region has stayed open for 16
 tracks, beyond the 12-cycle search, so only the induction step rejects it
