@@ -346,27 +346,30 @@ the clock network were not simulated.
 7 Surviving mutants
 ===================
 
-The sign-off mutant run leaves two control mutants of the merger alive (runs
-7 to 9; the sign-off of runs 8 and 9 counts both as proved equivalent). ``make mutant-proofs`` compares each with the design in a sequential
+The sign-off mutant run leaves one control mutant of the merger alive,
+number 111: walk_start stuck at 1 where pad_walk is loaded, so pad_walk is
+loaded in every idle cycle, not only at walk start. The draws of earlier
+runs also left mutant 108, the forward list's full flag, whose proof is
+kept. ``make mutant-proofs`` compares each with the design in a sequential
 equivalence check of ``msd_merger``: a mutated copy is made at run time by
 ``sed``, both copies share every input, reset is held low in the first
 cycle, and SymbiYosys (smtbmc with Yices) first searches 12 cycles from
 reset for a difference at the outputs and then proves equality by
 k-induction, with every register pair of the two copies asserted equal in
-the same run. An undecided proof fails. The results on the frozen RTL
-(commit ``78c45d5``), from the own checks of run 9, are given below; time is
-the search and the proof together.
+the same run. An undecided proof fails. The results on the tree's RTL,
+from a run of ``make mutant-proofs`` on commit ``4c140af`` (run 13), are
+given below; time is the search and the proof together.
 
 =======  ==============================================  ======================================  =======  =========
 Mutant   Change                                          Result                                  Depth    Time
 =======  ==============================================  ======================================  =======  =========
-108      the forward list's full flag ANDs only          equal at every merger output in every   k = 2    490 s
+108      the forward list's full flag ANDs only          equal at every merger output in every   k = 2    640 s
          entries 0 to 4 (stuck at 1 after entry 4)       cycle; proved with the invariant that
                                                          the list fills from entry 0
-111      pad_walk is loaded in every idle cycle,         equal at every strobed output; five     k = 2    330 s
+111      pad_walk is loaded in every idle cycle,         equal at every strobed output; five     k = 2    746 s
          not only at walk start                          data outputs compared only while their
                                                          strobes are high
-111      the same, with each copy's region table and     equal at every other merger output and  k = 2    821 s
+111      the same, with each copy's region table and     equal at every other merger output and  k = 2    1,567 s
          its SRAMs inside the check (pad_walk_table)     both watched table words in every cycle;
                                                          the insert word and key compared only
                                                          with insert_valid
@@ -386,9 +389,7 @@ word at another address only when both read it, which is sound because the
 watched words are compared in every cycle. Every other merger output and
 both watched table words are compared in every cycle without a strobe. Only
 insert_key_address and insert_word, which go to the sort window, are still
-compared with insert_valid. The time in the table is that of a separate run
-of ``make mutant-proofs`` on the same files (37 s search, 784 s proof), not
-of run 9's own checks, which predate the task.
+compared with insert_valid.
 
 The table side of mutant 111 is therefore proved. The window side rests on
 reading the window's arrival stage, which loads the insert word and key only
