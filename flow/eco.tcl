@@ -236,8 +236,9 @@ set route_args [list \
 # not touch (run 8: RESET_B of a merger flop, on a reset net whose pins and
 # cells were unchanged), and a second route in the same session made no
 # progress. So the stage lists such pins in eco_no_access.txt and stops,
-# and the make rule runs it once more, when the wires of the listed pins'
-# nets are destroyed before the route.
+# and the make rule runs it again, when the wires of the listed pins' nets
+# are destroyed before the route. A later run can stop on a pin further on
+# (run 13: two pins, then a third).
 proc pin_net {pin} {
   set slash [string last / $pin]
   set inst  [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]

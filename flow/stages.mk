@@ -175,16 +175,21 @@ $(PNR_DIR)/5_2_route.odb: $(STAGE_STAMPS)/5_2_route $(PNR_DIR)/5_1_grt.odb
 
 # The fixes that the routed database still needs, as a script on it
 # A route that stops on pins without access points lists them, and the
-# stage runs once more with their nets' wires destroyed first.
+# stage runs again with their nets' wires destroyed first, for as long as
+# each run lists a new pin and at most six times.
 $(PNR_DIR)/5_3_eco.odb: $(STAGE_STAMPS)/5_3_eco $(PNR_DIR)/5_2_route.odb
 	for corner in ss ff; do \
 	  EXTRACT_STAGE=5_2_route EXTRACT_CORNER=$$corner \
 	    $(OPENROAD) -log $(PNR_DIR)/5_2_route_extract_$$corner.log flow/extract.tcl || exit 1; \
 	done
 	rm -f $(PNR_DIR)/eco_no_access.txt
-	THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(PNR_DIR)/5_3_eco.log flow/eco.tcl || \
-	  { test -s $(PNR_DIR)/eco_no_access.txt && \
-	    THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(PNR_DIR)/5_3_eco_again.log flow/eco.tcl; }
+	THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(PNR_DIR)/5_3_eco.log flow/eco.tcl && exit 0; \
+	for again in 1 2 3 4 5; do \
+	  listed=$$(cat $(PNR_DIR)/eco_no_access.txt 2>/dev/null | wc -l); \
+	  test $$listed -gt $${last:-0} || exit 1; \
+	  last=$$listed; \
+	  THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(PNR_DIR)/5_3_eco_again_$$again.log flow/eco.tcl && exit 0; \
+	done; exit 1
 
 $(PNR_DIR)/6_final.odb: $(STAGE_STAMPS)/6_final $(PNR_DIR)/5_3_eco.odb
 	FINAL_FROM=5_3_eco $(OPENROAD) -log $(PNR_DIR)/6_final.log flow/final.tcl
