@@ -71,11 +71,10 @@ set site         [[lindex [[ord::get_db] getLibs] 0] findSite unithd]
 set site_width   [um [$site getWidth]]
 set row_height   [um [$site getHeight]]
 
-set core_area    [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height  [expr {sqrt($core_area / $core_aspect)}]
-set core_width   [expr {$core_height * $core_aspect}]
-set core_width   [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height  [expr {ceil($core_height / $row_height) * $row_height}]
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 ||
+    abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+  error "aizawl_msd: core $core_width x $core_height um is not a whole number of sites and rows"
+}
 set core_x0      [expr {ceil($die_margin / $site_width) * $site_width}]
 set core_y0      [expr {ceil($die_margin / $row_height) * $row_height}]
 set core_x1      [expr {$core_x0 + $core_width}]

@@ -7,9 +7,13 @@
 # ============================================================================
 
 set design_name        aizawl_msd
-set core_utilization   0.46
-set core_aspect        1.3
 set die_margin         10.0
+
+# The outline was sized at 46% utilization and 1.3:1 with release 1.0's
+# netlist and is frozen with that RTL, as the die area goal requires; the
+# larger netlists since then start at a higher utilization in it.
+set core_width         2748.50
+set core_height        2116.16
 
 # ============================================================================
 # Macros

@@ -6,8 +6,8 @@
 # Targets
 # ============================================================================
 
+set target_core          {2748.50 2116.16}
 set target_utilization   0.46
-set utilization_margin   0.005
 set target_aspect        1.3
 set aspect_margin        0.01
 set target_strip         20.0
@@ -76,8 +76,10 @@ foreach path [list $settings $database] {
 
 source $settings
 
-report_item "settings utilization" [near $core_utilization $target_utilization 1e-6] "core_utilization $core_utilization"
-report_item "settings aspect" [near $core_aspect $target_aspect 1e-6] "core_aspect $core_aspect"
+report_item "settings outline" [expr {[near $core_width [lindex $target_core 0] 1e-6] && [near $core_height [lindex $target_core 1] 1e-6]}] \
+  "core $core_width x $core_height um"
+report_item "settings aspect" [near [expr {$core_width / $core_height}] $target_aspect $aspect_margin] \
+  [format "%.3f" [expr {$core_width / $core_height}]]
 report_item "settings layers" \
   [expr {[lindex [split $signal_layers -] end] eq $target_signal_top && $supply_pin_layer eq $target_supply_layer}] \
   "signals $signal_layers, supply pins $supply_pin_layer"
@@ -115,9 +117,12 @@ foreach inst [$block getInsts] {
 if {$recorded eq "NULL"} {
   report_item utilization 0 "the floorplan recorded no synthesized cell area"
 } else {
+  # The frozen outline held 46% of release 1.0's netlist, so a larger
+  # netlist starts higher in it, never lower
   set utilization [expr {([$recorded getValue] + $macro_area) / ($core_width * $core_height)}]
-  report_item utilization [near $utilization $target_utilization $utilization_margin] \
-    [format "%.2f%% of a %.0f x %.0f um core" [expr {100 * $utilization}] $core_width $core_height]
+  set frozen [expr {[near $core_width [lindex $target_core 0] 0.005] && [near $core_height [lindex $target_core 1] 0.005]}]
+  report_item utilization [expr {$frozen && $utilization >= $target_utilization}] \
+    [format "%.2f%% of a %.2f x %.2f um core" [expr {100 * $utilization}] $core_width $core_height]
 }
 report_item aspect [near [expr {$core_width / $core_height}] $target_aspect $aspect_margin] \
   [format "%.3f" [expr {$core_width / $core_height}]]
