@@ -87,3 +87,77 @@ The sign-off command's crossing check passed with the synchronized-reset
 waiver removed (18 of 18 items, on the placed database of a trial run in
 place of the final one). The run covers one transfer at one corner, setup
 and hold only.
+
+3 Trial on release 1.1's tree
+=============================
+
+The tree with release 1.1's RTL and the old transfers was taken from a
+clean checkout of commit ``91ccb6b`` through placement by CI and through
+the clock trees in the build folder, and stopped in global routing when
+the transfer change landed. Its figures judged the merger's new logic in a
+new run before the layout that counts:
+
+=========================  ===========================================
+Stage                      Result
+=========================  ===========================================
+Placement at ss            WNS +0.030 ns after detailed placement
+Clock trees                clk_core latest sink 3.176 ns, clk_rd 2.895 ns
+                           (placement parasitics); WNS +0.239 ns after
+                           repair, hold at ff +0.051 ns
+=========================  ===========================================
+
+4 Layout run
+============
+
+Run 13 took the tree of commit ``d09fabe`` (release 1.2's RTL and scripts)
+from synthesis to GDS in the build folder, then the sign-off command with
+``--record``. Later commits up to ``6a34a87`` change documents, tests and
+the ECO stage's make rule, not the inputs of any stage that ran. The ECO
+stage stopped twice on DRT-1231 (two RESET_B pins of merger flops, then a
+third further on); the old make rule ran it only twice, so the third run
+was started by hand with the rule's command and the three listed pins, as
+the rule of ``6a34a87`` now does.
+
+=========================  ================================================================
+Stage                      Result
+=========================  ================================================================
+Synthesis                  59,605 cells (release 1.0: 51,517)
+Floorplan                  core sized at 46% from the netlist: die 2,794.96 x 2,156.96 um,
+                           6,028,590 um2
+Placement at ss            WNS +0.445 ns, design area 2,929,350 um2
+Clock trees                clk_core latest sink 3.175 ns, clk_rd 2.895 ns; WNS +0.166 ns,
+                           hold at ff +0.060 ns
+Global route               no overflow; WNS +0.259 ns after antenna repair, hold +0.059 ns
+Detailed route             0 violations after 37 minutes (8 threads)
+ECO stage                  extracted at ss -0.428 ns and 48 pins over the slew limit;
+                           repaired on global-route estimates to +0.048 ns and 0 pins;
+                           0 router violations
+=========================  ================================================================
+
+The sign-off command on that database:
+
+::
+
+   FAIL  slack        64 of 66 items passed
+         fail setup/func/ss_100C_1v60: -0.22015 ns (at least 0), u_tbuf/u_buf_a_hi/rdata[29]$_DFFE_PP_/Q
+              to u_rtab/u_ram_lo/u_macro/addr0[3]; 4 of 19028 endpoints miss, by 0.6849 ns in all
+         fail setup/capture/ss_100C_1v60: -0.22015 ns (same path)
+   PASS  clocks       21 of 21 items passed
+   PASS  electrical   28 of 28 items passed
+   PASS  lvs          10 of 10 items passed
+
+The worst path leaves a track buffer's read register on the west column,
+crosses the block through seven wire buffers (buf_12 and buf_16) into the
+merger's decide logic and ends at the region table's address pin: 11.6 ns
+of data path against 12 ns. The ECO stage repaired it on global-route
+estimates, which read it about 0.27 ns faster than the sign-off
+extraction.
+
+The die exceeds the 5,950,000 um2 goal, since the floorplan sized the
+core at 46% from release 1.2's larger netlist. The outline is a target
+that the specification froze with release 1.0's RTL, so the floorplan now
+keeps that outline (core 2,748.50 x 2,116.16 um), in which release 1.2's
+netlist starts at 46.83%. The floorplan check holds the outline and a
+starting utilization of at least 46%; on run 13's placed database it
+fails (``FAIL utilization 45.97% of a 2774.72 x 2135.20 um core``), and a
+settings file with another core width fails its outline item.

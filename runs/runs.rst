@@ -20,7 +20,9 @@ command's on that database. Run 12 rebuilt release 1.0 (to run 9's figures)
 and the ECO from a clean checkout on a new machine, with the ECO's own
 repair and route stages after its detailed route; it was recorded with
 that detailed route still running, so its starred figures are those of
-the func repair on global routes, equal to run 11's.
+the func repair on global routes, equal to run 11's. Run 13 laid out release 1.2's
+tree by a new run of the flow, with the outline sized from its netlist; its
+figures are the sign-off command's.
 
 ===  ========================  ================  =========  ========  ==========  ========  =====  ==============
 Run  Record                    Stage reached     WNS (ns)   TNS (ns)  Hold (ns)   Overflow  DRC    Cell area
@@ -37,4 +39,5 @@ Run  Record                    Stage reached     WNS (ns)   TNS (ns)  Hold (ns) 
 10   10-eco1                   global route      -0.555 *   -79.57 *  +0.098 *    0         --     --
 11   11-eco1-scan              sign-off          -0.956     -106.6    +0.044      0         0      0.585 mm2
 12   12-eco1-repair            detailed route    -0.418 *   -45.22 *  +0.113 *    0         --     --
+13   13-new-run                sign-off          -0.220     -0.68     +0.037      0         0      0.588 mm2
 ===  ========================  ================  =========  ========  ==========  ========  =====  ==============

@@ -1,16 +1,28 @@
 name,figure,value
+aizawl_msd,bench_backpressure_region_drops,34
+aizawl_msd,bench_dense_flags_region_drops,0
+aizawl_msd,bench_index_wrap_region_drops,0
+aizawl_msd,bench_long_region_region_drops,0
+aizawl_msd,bench_nested_types_region_drops,0
+aizawl_msd,bench_reset_core_region_drops,0
+aizawl_msd,bench_reset_rd_region_drops,0
+aizawl_msd,bench_reset_ring_region_drops,0
+aizawl_msd,bench_ring_config_region_drops,0
+aizawl_msd,bench_table_fill_region_drops,480
+aizawl_msd,bench_track_overflow_region_drops,0
 aizawl_msd,bench_track_pair_cycles,2076
 aizawl_msd,bench_track_pair_events,1024
-aizawl_msd,cell_area_um2,517694
-aizawl_msd,core_area_um2,5.81627e+06
-aizawl_msd,die_area_um2,5.91934e+06
-aizawl_msd,excepted_endpoints,16645
+aizawl_msd,bench_workload_region_drops,0
+aizawl_msd,cell_area_um2,588268
+aizawl_msd,core_area_um2,5.92458e+06
+aizawl_msd,die_area_um2,6.02862e+06
+aizawl_msd,excepted_endpoints,18205
 aizawl_msd,exceptions,58
-aizawl_msd,hold_slack_ns,0.033591
+aizawl_msd,hold_slack_ns,0.036855
 aizawl_msd,max_delays_ns,124
 aizawl_msd,period_ns,10
-aizawl_msd,power_mw,103.574
-aizawl_msd,setup_slack_ns,0.078325
-aizawl_msd,synth_cells,51517
-aizawl_msd,timed_endpoints,62901
-aizawl_msd,wire_length_um,2.69351e+06
+aizawl_msd,power_mw,109.556
+aizawl_msd,setup_slack_ns,-0.220155
+aizawl_msd,synth_cells,59617
+aizawl_msd,timed_endpoints,68903
+aizawl_msd,wire_length_um,2.9424e+06

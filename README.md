@@ -10,99 +10,88 @@ clk_ring sets thresholds and padding and reads counters. It is one flat
 sky130hd block, `aizawl_msd`, with eight sky130_sram_2kbyte_1rw1r_32x512_8
 macros.
 
-![Final layout of run 9](runs/layout-small.png)
+![Final layout of run 13](runs/layout-small.png)
 
-The picture shows the GDS of run 9: the eight SRAMs in two columns at the
+The picture shows the GDS of run 13: the eight SRAMs in two columns at the
 west and east edges, the logic between them, met4 and met5 supplies over
-all. runs/final-placement.png colors the cells of the same database by
-unit, with a legend.
+all. runs/13-placement.png colors the cells of the same database by unit,
+with a legend.
 
-## Release 1.1 (functional ECO 1)
+## Release 1.2
 
-Release 1.1 is release 1.0's final database with two functional changes
-patched in by a scripted ECO (`eco/`, runs/10-eco1.rst and
-runs/11-eco1-scan.rst): the merger's
-release bound now follows the open regions while a walk runs (plan
-5.11.1), and RD_DROPS counts the FIFO entries that a read-side reset
-flushes (plan 4.5). The frozen tree (`rtl/`, `tb/`, `tests/`) stays
-release 1.0's, and `make signoff` builds release 1.0 and then the ECO.
+The tree is release 1.2: release 1.0 with three changes to the RTL. The
+merger raises its release bound while a walk runs (plan 5.11.1), RD_DROPS
+counts the FIFO entries that a read-side reset flushes (plan 4.5), and
+each bundle transfer between clock domains is reset by its own domain
+alone, with a ready and hold handshake, so that a reset of the far domain
+can no longer tear a copy (plan 6.2). The first two were release 1.1's
+functional ECO; release 1.2 is laid out by a new run of the flow, in the
+outline frozen with release 1.0's RTL.
 
-**Release 1.1 is not signed off.** Its RTL and tests pass on the patched
-tree. Run 11 (runs/11-eco1-scan.rst) patched, repaired and routed its
-database with 0 router violations, its 702 new registers scan flops in the
-existing chains; release 1.0's ECO stage, which repairs antennas, slew and
-setup on the routed database, stopped on its first repair there (RSZ-0074:
-the global router reads the wires of 53 nets as reaching only some of
-their pins, though sign-off's routing check finds every net whole). The
-sign-off command on that routed database without the repair passes 25
-checks (among them rtl, equiv, frozen, crossings, gatesim, routing, DRC
-and LVS) and fails antenna (202 nets), electrical (50 pins over the slew
-limit at ss), slack (setup -0.956 ns at ss in the new release-bound logic;
-hold met) and clocks (clock pin slew at tt 150.6 ps against 150 ps), with
-no record row yet. Extraction reads the new logic 0.5 to 0.6 ns slower
-than the global-route estimate that the repair before routing aimed at.
+**Release 1.2 is not signed off.** Run 13 (runs/13-new-run.rst) laid it
+out from a clean checkout of commit `6a34a87` with the outline sized at
+46% from its own netlist, which made the die 6,028,590 um2, over the die
+area goal. The sign-off command on that database (`signoff run --record`,
+runs/signoff.csv) passes 27 checks, among them bench, coverage, mutants,
+equiv, rtl, crossings, gatesim, clocks, electrical, routing, antenna, IR,
+LVS and DRC, and fails goals (the die area) and slack (setup -0.220 ns at ss in func
+and capture, 4 endpoints at a region-table SRAM address pin, from the
+track buffers' read registers across the block). The floorplan now keeps
+release 1.0's outline (commit `199fad3`); that layout has not yet reached
+sign-off.
 
-The ECO therefore has two stages of its own after the route in place of
-release 1.0's ECO stage: a repair on the extracted parasitics, which also
-makes the clock leaves near the typical corner's clock-pin slew limit
-clkinv_16 and removes the wires of the nets it changes
-(`eco/eco1_eco.tcl`), and a route of the whole design around the wired
-nets with the antenna rounds (`eco/eco1_reroute.tcl`). Run 12
-(runs/12-eco1-repair.rst) rebuilt release 1.0 and the ECO from a clean
-checkout of commit `03db977` on a new machine: release 1.0 to run 9's figures, and the ECO's
-stages into its detailed route with every figure that run 11's record
-gives; that route was in its 17th pass and not yet converging (263
-markers) when run 12 was recorded, so the repair stage had not started. The route stage
-has not yet run on a clean checkout, so `make eco1-gds`, and the ECO half
-of `make signoff`, are not yet known to reach a final database; the
-sign-off figures of release 1.1 below are still run 11's.
+Two faults that the requirements rule out stay in release 1.2, with the
+runs that show them (`make bench-misses`, outside CI). The release bound
+is exact to the track for regions three or more tracks old and to 16
+addresses for younger ones, so regions can wait behind a later key of
+their own track and be dropped (closed_behind drops 13 of 37). A walk
+makes at most eight merges, and absorbed region numbers keep their table
+entries for a walk more, so joins can be refused while the live regions
+would fit (many_merges, absorbed_entries). Trials of exact structures
+(run 13) cost about 39,700 cells for the bound and 18,600 for a forward
+list that is not yet proved large enough, against the specification's
+74,000-cell ceiling for a block of 59,617.
 
-Release 1.1's figures below come from run 11 unless marked: the stages ran
-in a clean clone of commit `b36c0bd` (the diode stage of `0e3e35e` by hand,
-with its make rule's command), the sign-off on its routed database in a
-second clone; the RTL rows come from the ECO's configuration and own
-targets run on the same patched tree (run 10, and the sign-off run of run
-11, which repeats them). Release 1.0 was rebuilt from a clean checkout in
-run 12 (`make gds views`, then the sign-off command with `--record`):
-SIGNOFF PASS with 29 checks, every figure equal to run 9's,
-runs/signoff.csv unchanged, and `make -k own-checks` passed.
+Release 1.1, functional ECO 1 on release 1.0's database (runs 10 to 12),
+was never signed off and is replaced by release 1.2. Its scripts and
+patches stay in eco/ and run from a checkout of commit `7b4a277`, where
+the tree is release 1.0's and the Makefile includes them.
 
-Two changes from the plan as asked: the ECO reroutes every signal net,
-since the new nets alone overflowed global routing among release 1.0's
-wires by 309,613 around the merger; and table_fill still drops 480 regions
-in release 1.1, since eight regions with older keys stay open to the end of
-its walk and the key order holds the rest in the 24-entry window (an exact
-bound in the reference model drops the same 480). The case that release
-1.1's bound is for, release_in_walk, drops none (release 1.0: 177 of 201).
+Timing figures rest on the SRAM's typical-only model with a 10% derate and
+are estimates wherever a path touches an SRAM; power and IR drop rest on
+5 mW per SRAM and are estimates too.
 
-| Target | Limit | Release 1.0 (run 9, rebuilt) | Release 1.1 (run 11) | Source |
-|---|---|---|---|---|
-| Bench, twelve runs | all pass | 12 of 12 | 12 of 12 (signoff bench, 18 of 18 items) | signoff bench |
-| release_in_walk (regions behind an old region) | no region dropped | fails, 177 of 201 dropped | passes, none dropped | make eco1-bench |
-| table_fill region drops | none (the ECO's target) | 480 | 480, the key order's own count (see above) | bench figure |
-| Line / branch coverage | 90% / 90% | 100% / 99.3% | 100% / 99.3% | signoff coverage |
-| Mutants caught, all / control | 85% / 70% | 30 of 30 / 18 of 20 | 30 of 30 / 19 of 20, the survivor proved as release 1.0's | signoff mutants, make eco1-mutant-proofs |
-| Track pair cycles | at most 2,100 | 2,076 | 2,076 | workload run |
-| Event FIFO one-side resets | every offered record counted once | 2,560 of 2,560 (flushed records not in RD_DROPS) | 2,560 of 2,560, flushed records counted | make fifo-reset, make eco1-fifo-reset |
-| Sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF FAIL without the post-route repair: 25 checks pass; antenna, electrical, slack, clocks fail; record has no row | signoff run |
-| Setup / hold WNS | at least 0 | +0.078 / +0.034 ns | -0.956 / +0.044 ns, without the post-route repair | signoff slack |
-| Synthesized cells | at most 111,000 | 51,517 | 59,605 | signoff size |
-| Power on the workload | -- | 103.6 mW at tt | 108.2 mW at tt (estimate) | signoff power |
-| Scan chains on the final netlist | 8, every bit through | 8 of 8 | 8 of 8 (748, 749, 1,172, 1,172, 1,173, 1,109, 1,174, 345), the 702 new registers in them | tests/netlist/run scan, check_floorplan (62 of 62), on the unrepaired final netlist |
-| Four-state run / clock controllers, zero-delay netlist | 5 phases / 30 checks | 5 of 5 / 30 of 30 | 5 of 5 / 30 of 30, on the unrepaired final netlist | tests/netlist/run xsim, occ |
-| Insertion delay at ss, clk_core | at most 3.2 ns | 3.115 ns | not yet measured (3.188 ns on placement parasitics, 3.134 before the patch) | make clock-reports |
-| Routing, DRC, LVS | clean | clean | clean: 0 router violations, DRC and LVS pass | signoff routing, drc, lvs |
-| Global route overflow | none | none | none | ECO repair stage |
+| Target | Limit | Release 1.2, run 13 | Source |
+|---|---|---|---|
+| Sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; goals and slack fail | signoff run --record, run 13 |
+| Bench, twelve runs and release_in_walk | all pass | 12 of 12 and release_in_walk (18 of 18 items) | signoff bench, run 13 |
+| Exact-rule runs | all pass | 0 of 3 (closed_behind, many_merges, absorbed_entries) | make bench-misses |
+| Line / branch coverage | 90% / 90% | 100% / 99.3% (one exclusion) | signoff coverage, run 13 |
+| Mutants caught, all / control | 85% / 70% | 30 of 30 / 19 of 20, survivor 111 proved equal at the merger's outputs | signoff mutants, run 13; make mutant-proofs |
+| Track pair cycles (512 + 512 events) | at most 2,100 | 2,076 | workload run, FIGURE line |
+| Synthesized cells | at most 111,000 | 59,617 | signoff size, run 13 |
+| Die area | at most 5,950,000 um2 | 6,028,590 um2 (2,794.96 x 2,156.96 um); 5,919,345 um2 in the frozen outline | signoff goals, run 13 |
+| Setup WNS, every mode and corner | at least 0 | -0.220 ns (func and capture at ss) | signoff slack, run 13 |
+| Hold WNS, every mode and corner | at least 0 | +0.037 ns (shift at ff) | signoff slack, run 13 |
+| Power on the workload | -- | 109.6 mW at tt (estimate) | signoff power, run 13 |
+| Static IR drop | at most 2.5% | 0.036% (estimate) | signoff ir, run 13 |
+| Clocks (insertion, skew, clock pin slew) | specification's limits | met | signoff clocks, run 13 |
+| Slew, capacitance, fan-out | SDC and Liberty limits | met | signoff electrical, run 13 |
+| Routing, antenna, DRC, LVS | clean | clean | signoff routing, antenna, drc, lvs, run 13 |
+| Far-side reset across a transfer's copy and load edges | no torn bundle | 502 of 502 trials (release 1.1's transfer: 83 torn) | make transfer-reset |
+| Event FIFO one-side resets | every offered record counted once | 2,560 of 2,560 | make fifo-reset |
 
 ## Release 1.0
 
-This is release 1.0 of the block. Its figures come from run 9
-(runs/09-late-sinks.rst), made in a clean checkout of commit `71cbe5b`.
+Release 1.0 is the block's last signed-off release. Its figures come from
+run 9 (runs/09-late-sinks.rst), made in a clean checkout of commit
+`71cbe5b`; run 12 rebuilt it from commit `03db977` to the same figures.
 Its synthesis, floorplan, grid and placement are those of run 8
 (runs/08-constant-nets.rst), which `make signoff` rebuilt from the frozen
 RTL (commit `78c45d5`) with the same scripts; their stamps matched, so run
 9 ran the clock tree stage and every later stage, the views, the sign-off
-command with `--record` (runs/signoff.csv) and the project's own checks.
+command with `--record` and the project's own checks. runs/signoff.csv has
+held run 13's figures since that run.
 
 The sign-off command gives **SIGNOFF PASS** (28 checks passed; lock,
 frozen, rebuilt, levels, faults and record not applicable): setup and hold
@@ -149,71 +138,46 @@ Every row of signoff/pending is listed below with its reason.
 
 | Row | Reason |
 |---|---|
-| eco1_signoff | Release 1.1 is not signed off. Run 11 routed the ECO's database with 0 router violations, but release 1.0's ECO stage stopped on its first repair (RSZ-0074: the global router reads 53 nets' wires as reaching only some of their pins), so antennas, slew and setup were unrepaired. On that database the sign-off command fails antenna (202 nets), electrical (50 pins over the slew limit at ss), slack (setup -0.956 ns at ss in the new release-bound logic, which extraction reads 0.5 ns slower than the global-route estimate that the repair before routing aimed at) and clocks (clock pin slew at tt 150.6 ps against 150 ps), and has no record row; 25 checks pass (runs/11-eco1-scan.rst). The ECO now has its own repair stage on extraction and route stage in place of release 1.0's ECO stage; run 12 (runs/12-eco1-repair.rst) has not yet taken the route stage to its end from a clean checkout. |
-| window_release_bound | Release 1.0 does not raise the release bound during a walk (release_in_walk: 177 of 201 regions dropped); release 1.1 does (none dropped). table_fill drops 480 in both, as many as an exact bound does in the reference model: eight regions with older keys stay open to the end of its walk. Review findings E8 (a full window drops the region the others wait for) and E9 (a region joined across the index on one track holds that track's singles for a walk) stay open. |
-| merge_limit | More than eight merges in one walk are refused and counted in JOIN_LIMITS. |
-| mutant_survivors | Survivor 111 (pad_walk loaded in every idle cycle) is proved equal by `make mutant-proofs` at every other merger output and, with each copy's region table and a model of the SRAM inside the check, at the table words. The insert word and key toward the sort window are compared only with insert_valid, and that the window reads them only then rests on reading the RTL; a proof with the window at depth 24 did not finish in 20 minutes. Survivor 108 is proved equal; the sign-off's mutant check counts both as equivalent. Release 1.1's draw leaves survivor 110 (walk_start stuck at 1 where pad_walk is loaded), the same change to pad_walk: `make eco1-mutant-proofs` proves it equal on release 1.1's merger to the same extent (with and without the region table; the window side rests on reading the RTL), and `make eco1-mutant-proofs-case` rejects three unequal copies. |
-| fifo_read_reset_drops | Release 1.0 only: after a read-side reset, the two or three records taken before the write side sees it are flushed and counted in RD_RECORDS, not in RD_DROPS. Release 1.1 counts every flushed entry (FIFO reset runs 2,560 of 2,560 with the count checked); flushed markers are counted but no run exercises them. |
+| aizawl_msd:goals | Run 13's die is 6,028,590 um2 against the 5,950,000 um2 goal: the outline was sized at 46% from release 1.2's netlist. The floorplan now keeps release 1.0's outline (5,919,345 um2, 46.83% at the start with release 1.2's netlist); not yet laid out to sign-off. |
+| aizawl_msd:slack | Setup -0.220 ns at ss in func and capture in run 13 (4 endpoints, 0.685 ns in all), from u_tbuf/u_buf_a_hi's read register to u_rtab/u_ram_lo's address pins through seven wire buffers. The ECO stage's repair on global-route estimates reached +0.048 ns; the estimate reads these paths about 0.27 ns faster than the sign-off extraction. |
+| window_release_bound | The release bound stays at the start of the oldest open regions' track (ages 3 to 16) or 16-address bucket (ages 0 to 2): closed_behind drops 13 and sends 24 of 37 words. An exact bound costs about 39,700 cells in trial synthesis (run 13). Review findings M1, E8 and E9. |
+| merge_limit | A walk makes at most eight merges, and absorbed numbers keep their entries to the end of the next walk: many_merges (JOIN_LIMITS 1) and absorbed_entries (JOIN_LIMITS 8) fail. A 128-entry tagged forward list costs about 18,600 cells and is not proved sufficient. Review finding M2. |
+| mutant_survivors | Survivor 111 (pad_walk loaded in every idle cycle) is proved equal by `make mutant-proofs` at every other merger output and, with each copy's region table and a model of the SRAM inside the check, at the table words. The insert word and key toward the sort window are compared only with insert_valid, and that the window reads them only then rests on reading the RTL. |
 
 Weaknesses found and not mended, outside the pending rows:
 
-- Release 1.1's ECO does not route incrementally: the patch's 10,171 new
-  nets routed among release 1.0's wires overflowed global routing by
-  309,613 around the merger, so every signal net is routed again. Its 702
-  new registers are scan flops put into the existing chains (140 or 141 in
-  the middle of each clk_core chain, run 11), so each clk_core chain is
-  about 140 registers longer (the scan shift simulation passes all eight
-  chains on run 11's final netlist, before its post-route repair).
-- The sort window's 1,449 registers stay exempt from the rtl check's
-  register pairing ([[retimed]]) in both releases: synthesis widens its
-  two entry arrays into eight-entry words and renames every bit, and the
-  ECO keeps release 1.0's window cells. Release 1.1's new arrays are
-  flattened the same way (age_bucket[0] to age_bucket[479]); the rtl check
-  of run 11 proved all 7,713 registers it paired, these among them.
-- Release 1.1's new logic reads 0.5 to 0.6 ns slower on extraction than on
-  the global-route estimate (worst path -0.956 against -0.323 ns, run 11),
-  so the repair before routing, which aims at the estimate, stops short;
-  release 1.0's ECO stage stopped on RSZ-0074 on this database (the global
-  router reads 53 nets' wires as reaching only some of their pins). The
-  ECO's own repair stage on extraction replaces it for the ECO; it does not
-  time the nets it creates on real wires (they fall back to the wire load
-  model), and its route stage has not yet run to its end from a clean
-  checkout (run 12). Open in the eco1_signoff row.
-- The ECO's route stage routes the whole design globally with overflow
-  of one or two tracks in about 500 global cells around the merger
-  (trials on run 11's database), which the detailed router has to settle;
-  whether it does, and how long it takes, is not yet known.
-- The ECO's detailed route of the whole block was not converging in run
-  12 after 153 minutes (162 markers after its 14th pass, 263 after its
-  16th), where run 11's record gives 0 in 110 minutes.
-
+- The ECO stage's router stops with DRT-1231 on RESET_B pins of merger
+  flops that the stage did not change (one pin in runs 8 and 9; in run 13
+  two, then a third further on). The make rule now runs the stage again
+  while each run lists a new pin, up to six runs. The cause of the lost
+  access points was not found.
+- The status rule after a ring reset (interface description, section
+  2.1) holds with no spare clk_ring edge at nominal clocks, and a
+  synchronizer that resolves early can bring the first status round one
+  edge earlier; reset_ring checks the rule in zero-delay simulation.
+- The core has no loaded mark, so after a core reset the writer can join
+  the first records of track 1 with the default padding (review finding
+  H4). A PADDING write takes effect in the writer at once but in the
+  merger at the next walk (H5).
+- The timed far-reset runs cover one transfer (clk_ring to clk_rd) at the
+  slow corner, setup and hold only, mapped by Yosys rather than the flow.
+- The integration notes' figures (pins, latency, insertion, IR drop,
+  chains) are run 9's, of release 1.0; release 1.2's views have not yet
+  been made from a signed-off database.
+- The sort window's registers stay exempt from the rtl check's register
+  pairing ([[retimed]]): synthesis widens its two entry arrays into
+  eight-entry words and renames every bit.
 - The global route stage's repair after antenna repair does not converge:
-  each full reroute gives other nets new antenna diodes (95 pins over the
-  slew limit, 1,746 diodes at the end of the stage in run 9). The ECO stage repairs
-  them on incremental global routes; a repair inside an incremental route
-  in the global route stage ran clean in a probe and is not yet in the flow.
-- The ECO stage's router stops once with DRT-1231 on a pin of a net that
-  the stage did not change (RESET_B of u_merger/p_entry[45] in run 8, of
-  u_merger/cslot_end[36] in run 9); the make rule runs the stage again with
-  that net routed afresh. The cause of the lost access point was not found.
-- The estimate on global routes in a fresh session reads setup about
-  0.3 ns worse than sign-off's extraction (-0.697 against -0.388 ns on the
-  routed database of run 8; -0.513 against -0.243 ns from the ECO stage's
-  own extraction in run 9), so the ECO stage's setup repair overshoots.
-- The clock pin slew at tt is 149.2 ps at u_merger/forward_source[31]
-  against sign-off's 150 ps (run 9; 138.5 ps in run 8). It passes with
-  0.8 ps to spare. Its leaf, clk_core_leaf_333, is a clkinv_8 driving 20
-  registers over 110 um; the clock tree stage's late-sink pass tried a
-  clkinv_16 and a split there and undid both, since each made the tree's
-  latest sink later on placement parasitics.
-- clk_core's skew at ss is 0.495 ns against its 0.6 ns limit (run 9):
-  the west half of its tree, behind the heavier root net, is about 0.2 ns
-  later than the east half at the spines.
+  each full reroute gives other nets new antenna diodes. The ECO stage
+  repairs them on incremental global routes.
+- The clock pin slew at tt passes with little margin (149.2 ps against
+  150 ps in run 9), and clk_core's skew at ss is 0.495 ns against its
+  0.6 ns limit (run 9).
 - The event FIFO's one-side reset runs use a model of the two-flop
   synchronizer, not metastability; overlapping resets, the test_mode reset
   bypass and the marker path are not exercised.
-- The timed clock controller simulation covers the clock network (7,262
-  cells in run 9), not the whole block, and applies no timing checks.
+- The timed clock controller simulation covers the clock network, not the
+  whole block, and applies no timing checks.
 - A held marker whose track was wholly dropped never shows its length at
   an output; chain-end registers without reset leave some scan_out bits
   unknown after reset until first shifted.
@@ -235,14 +199,13 @@ The test command, which CI runs, is:
 It runs the model's unit tests, checks the committed cases against their
 generator, runs the clock controller simulation, the event FIFO's
 one-side reset runs (with their broken copies) and the timed far-side reset
-runs of a bundle transfer (with the earlier transfer), runs `signoff` on lock,
-design, bench, coverage and mutants, applies the ECO's patches to a copy
-of the tree and runs `signoff` on its lock, design and bench, its bench with
-release_in_walk and its FIFO reset runs, synthesizes, runs the flow through
-placement with scan, runs `signoff --early` on the placed database and
-holds it to the floorplan and scan targets. The function and ECO steps run
-as one group beside synthesis and placement, each group with its own log
-and tally; a group that leaves no tally fails the run. Other targets:
+runs of a bundle transfer (with release 1.1's transfer, which must fail),
+runs `signoff` on lock, design, bench, coverage and mutants, synthesizes,
+runs the flow through placement with scan, runs `signoff --early` on the
+placed database and holds it to the floorplan and scan targets. The
+function steps run as one group beside synthesis and placement, each group
+with its own log and tally; a group that leaves no tally fails the run.
+Other targets:
 
 | Target | Does |
 |---|---|
@@ -260,33 +223,27 @@ and tally; a group that leaves no tally fails the run. Other targets:
 | `make clock-reports` | insertion delay and skew of every tree in every mode at ss and ff |
 | `make occ-timed` | clock controllers on RTL and on the routed netlist with SDF at ss and ff |
 | `make own-checks` | floorplan check, netlist simulations, clock reports, view reports, FIFO resets, transfer resets, timed controllers, mutant proofs, and their bad cases |
-| `make eco1-src`, `make eco1-bench`, `make eco1-fifo-reset` | release 1.1: the patched copy of the tree, its bench with release_in_walk, its FIFO reset runs |
-| `make eco1-gds`, `make eco1-views`, `make eco1-own-checks` | release 1.1: the ECO stages on release 1.0's final database, its views, its own checks |
-| `make eco1-mutant-proofs`, `make eco1-mutant-proofs-case` | release 1.1: the surviving merger mutants proved equal on its merger, and three unequal copies that the proofs reject |
-| `make signoff` | every result from the committed files: release 1.0 with the sign-off command (`--record`) and the own checks, then the ECO with its sign-off and own checks |
+| `make signoff` | every result from the committed files: the layout, views, the sign-off command (`--record`) and the own checks |
 
-The build folder takes about 6 GB with a sign-off run. In run 12, at the
-pinned thread counts (four, three for the ECO's patch stage, and eight for
-detailed routing and the ECO stages), release 1.0's layout took 2 hours 36
-minutes from a clean checkout, its views 11 minutes and its sign-off run 49 minutes (at -j 4, beside
-the ECO's stages), and
-the ECO's stages from the patch to the end of its detailed route about 2
-hours 15 minutes; the ECO's repair and route stages after it have not yet
-run to their end from a clean checkout, so a full `make signoff` takes
-over six hours.
+The build folder takes about 6 GB with a sign-off run. In run 13, at the
+pinned thread counts (four, and eight for detailed routing and the ECO
+stage), synthesis to the routed database took 1 hour 15 minutes, the ECO
+stage 33 minutes in three runs (two stopped on DRT-1231), and the sign-off
+run about 45 minutes at -j 8. Release 1.0 rebuilds from a checkout of
+commit `7b4a277` with `make signoff`.
 
 ## Layout
 
 | Folder | Holds |
 |---|---|
 | doc/ | specification (plan.rst), interface, integration notes, verification, review table |
-| rtl/ | SystemVerilog RTL of release 1.0, one module per file (frozen) |
-| eco/ | functional ECO 1: RTL and test patches, the netlist patch script, the ECO stages and their make rules |
+| rtl/ | SystemVerilog RTL, one module per file |
+| eco/ | functional ECO 1 (release 1.1): RTL and test patches, the netlist patch script, the ECO stages and their make rules, which run at commit `7b4a277` |
 | tb/ | top-level testbench |
 | model/ | reference model, its tests and the case generator |
 | tests/ | generated bench cases, clock controller, FIFO, formal and netlist benches, bad-input cases |
 | sdc/ | constraints for func, shift and capture, and the flow's |
 | flow/ | synthesis settings and the OpenROAD stages |
 | scripts/ | CI steps, floorplan check, clock reports, views, cell count, layout pictures |
-| signoff/ | sign-off configurations of release 1.0 and of ECO 1, the locked limits and the pending rows |
+| signoff/ | sign-off configuration of the block and of ECO 1 (run at commit `7b4a277`), the locked limits and the pending rows |
 | runs/ | run table and run records |
