@@ -246,17 +246,15 @@ two domains in one window breaks this assumption.
 Chain i runs from scan_in[i] to scan_out[i]. The eight chains are listed
 below. The controllers' own registers are not scanned.
 
-==========  ==========  ===================================  =====================================
-Chains      Domain      Length, release 1.0 (``run 9``)      Length, release 1.1 (``run 11``)
-==========  ==========  ===================================  =====================================
-0 and 1     clk_rd      748 and 748                          748 and 749
-2 to 6      clk_core    1,032 to 1,033                       1,172, 1,172, 1,173, 1,109 and 1,174
-7           clk_ring    345                                  345
-==========  ==========  ===================================  =====================================
+==========  ==========  ===================================
+Chains      Domain      Length, release 1.0 (``run 9``)
+==========  ==========  ===================================
+0 and 1     clk_rd      748 and 748
+2 to 6      clk_core    1,032 to 1,033
+7           clk_ring    345
+==========  ==========  ===================================
 
-Release 1.1's ECO puts its new registers into the existing chains (140 or
-141 into each clk_core chain, one into chain 1) and takes its removed
-registers out of chain 5; each chain keeps its ends.
+Placement stitches the chains, so their lengths follow each layout.
 
 7 Resets
 ========
