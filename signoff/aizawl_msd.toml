@@ -139,8 +139,8 @@ reason = "the tester strobes the defect stream one scan_clk period after the cap
 # so these are the last registers of the chains of the current layout.
 [[crossing]]
 scheme = "static"
-from   = ["u_fifo.entry", "u_fifo.rd_drops", "u_config_core.request_seen", "u_merger.age_bucket",
-          "u_merger.join_limits", "u_port.regions", "u_tbuf.u_buf_a_hi.rdata"]
+from   = ["u_builder.record_valid", "u_status_rd.source_hold", "u_config_core.u_sync_request.q",
+          "u_merger.join_limits", "u_port.regions", "u_merger.age_bucket", "u_tbuf.u_buf_a_hi.rdata"]
 to     = ["scan_out"]
 modes  = ["capture"]
 reason = "the tester strobes scan_out only after the capture window, when the domain's gate is closed again and the chain's last register holds"
@@ -148,8 +148,9 @@ reason = "the tester strobes scan_out only after the capture window, when the do
 # Function: chain ends
 [[crossing]]
 scheme = "other"
-from   = ["u_fifo.entry", "u_fifo.rd_drops", "u_config_core.request_seen", "u_merger.age_bucket",
-          "u_merger.join_limits", "u_port.regions", "u_tbuf.u_buf_a_hi.rdata", "u_ring.ring_out_addr"]
+from   = ["u_builder.record_valid", "u_status_rd.source_hold", "u_config_core.u_sync_request.q",
+          "u_merger.join_limits", "u_port.regions", "u_merger.age_bucket", "u_tbuf.u_buf_a_hi.rdata",
+          "u_ring.ring_out_data"]
 to     = ["scan_out"]
 modes  = ["func"]
 reason = "scan_out is strobed only in shift and after capture, so its value in function is never observed"
