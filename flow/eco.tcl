@@ -4,12 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-# The first pass repairs the routed database; a second pass repairs the
-# first pass's result on its own extraction
-set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_2_route"}]
-set eco_to   [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "5_3_eco"}]
-
-load_stage $eco_from
+load_stage 5_2_route
 set ::clock_tree_built 1
 read_constraints
 
@@ -51,7 +46,7 @@ if {$shared > 0} {
 # Read before any global route of this session: read after it, the
 # extracted parasitics stopped the later estimates on global routes.
 foreach corner {ss ff} {
-  set spef $pnr_dir/${eco_from}_$corner.spef
+  set spef $pnr_dir/5_2_route_$corner.spef
   if {![file exists $spef]} {
     fail "no extracted parasitics at $spef"
   }
@@ -165,7 +160,7 @@ foreach inst [$block getInsts] {
 }
 # Nets under the route stage's last markers are routed again as well
 set marked 0
-set marker_file $pnr_dir/${eco_from}_drc.rpt
+set marker_file $pnr_dir/5_2_route_drc.rpt
 if {![file exists $marker_file]} {
   fail "no marker report from the route stage at $marker_file"
 }
@@ -205,7 +200,7 @@ puts "Rerouting $rerouted nets"
 if {$rerouted == 0 && ![check_antennas]} {
   global_route -end_incremental -congestion_report_file $pnr_dir/congestion_eco.rpt
   puts "ECO: nothing to reroute"
-  save_stage $eco_to
+  save_stage 5_3_eco
   exit
 }
 
@@ -233,14 +228,14 @@ global_route -end_incremental -congestion_report_file $pnr_dir/congestion_eco.rp
 # ============================================================================
 
 set route_args [list \
-  -output_drc  $pnr_dir/${eco_to}_drc.rpt \
+  -output_drc  $pnr_dir/5_3_eco_drc.rpt \
   -output_maze $pnr_dir/eco_maze.log \
   -verbose     1]
 
 # The router can stop with DRT-1231 on a pin of a net that this stage did
 # not touch (run 8: RESET_B of a merger flop, on a reset net whose pins and
 # cells were unchanged), and a second route in the same session made no
-# progress. So the stage lists such pins in a file of its own and stops,
+# progress. So the stage lists such pins in eco_no_access.txt and stops,
 # and the make rule runs it again, when the wires of the listed pins' nets
 # are destroyed before the route. A later run can stop on a pin further on
 # (run 13: two pins, then a third).
@@ -253,7 +248,7 @@ proc pin_net {pin} {
   return [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
 }
 
-set no_access_file $pnr_dir/${eco_to}_no_access.txt
+set no_access_file $pnr_dir/eco_no_access.txt
 if {[file exists $no_access_file]} {
   set channel [open $no_access_file]
   foreach pin [split [string trim [read $channel]] "\n"] {
@@ -341,7 +336,7 @@ proc sram_pin_boxes {net} {
 
 set patched 0
 array set patch_seen {}
-set channel [open $pnr_dir/${eco_to}_drc.rpt]
+set channel [open $pnr_dir/5_3_eco_drc.rpt]
 set lines [split [read $channel] "\n"]
 close $channel
 set type ""
@@ -388,4 +383,4 @@ foreach line $lines {
 }
 puts "Patched $patched notches at SRAM pins"
 
-save_stage $eco_to
+save_stage 5_3_eco

@@ -159,11 +159,8 @@ $(STAGE_STAMPS)/5_2_route: FORCE $(STAGE_STAMPS)/5_1_grt
 $(STAGE_STAMPS)/5_3_eco: FORCE $(STAGE_STAMPS)/5_2_route
 	@scripts/stamp $@ $(STAGE_STAMPS)/5_2_route $(FLOW_TCL) flow/extract.tcl flow/eco.tcl
 
-$(STAGE_STAMPS)/5_4_eco: FORCE $(STAGE_STAMPS)/5_3_eco
-	@scripts/stamp $@ $(STAGE_STAMPS)/5_3_eco $(FLOW_TCL) flow/extract.tcl flow/eco.tcl
-
-$(STAGE_STAMPS)/6_final: FORCE $(STAGE_STAMPS)/5_4_eco
-	@scripts/stamp $@ $(STAGE_STAMPS)/5_4_eco $(FLOW_TCL) flow/final.tcl
+$(STAGE_STAMPS)/6_final: FORCE $(STAGE_STAMPS)/5_3_eco
+	@scripts/stamp $@ $(STAGE_STAMPS)/5_3_eco $(FLOW_TCL) flow/final.tcl
 
 $(STAGE_STAMPS)/6_gds: FORCE $(STAGE_STAMPS)/6_final
 	@scripts/stamp $@ $(STAGE_STAMPS)/6_final flow/stream_gds.py $(GDS_LEFS) $(SRAM_GDS) $(CELL_GDS)
@@ -176,40 +173,26 @@ $(PNR_DIR)/5_1_grt.odb: $(STAGE_STAMPS)/5_1_grt $(PNR_DIR)/5_cts.odb
 $(PNR_DIR)/5_2_route.odb: $(STAGE_STAMPS)/5_2_route $(PNR_DIR)/5_1_grt.odb
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(PNR_DIR)/5_2_route.log flow/detail_route.tcl
 
-# One pass of the ECO stage from database $(1) to $(2): extraction at ss
-# and ff, then the stage, run again while each run lists a new pin without
-# an access point, at most six times
-define ECO_PASS
-for corner in ss ff; do \
-	  EXTRACT_STAGE=$(1) EXTRACT_CORNER=$$corner \
-	    $(OPENROAD) -log $(PNR_DIR)/$(1)_extract_$$corner.log flow/extract.tcl || exit 1; \
-	done; \
-	rm -f $(PNR_DIR)/$(2)_no_access.txt; \
-	export ECO_FROM=$(1) ECO_TO=$(2); \
-	THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(PNR_DIR)/$(2).log flow/eco.tcl && exit 0; \
-	for again in 1 2 3 4 5; do \
-	  listed=$$(cat $(PNR_DIR)/$(2)_no_access.txt 2>/dev/null | wc -l); \
-	  test $$listed -gt $${last:-0} || exit 1; \
-	  last=$$listed; \
-	  THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(PNR_DIR)/$(2)_again_$$again.log flow/eco.tcl && exit 0; \
-	done; exit 1
-endef
-
 # The fixes that the routed database still needs, as a script on it
 # A route that stops on pins without access points lists them, and the
 # stage runs again with their nets' wires destroyed first, for as long as
 # each run lists a new pin and at most six times.
 $(PNR_DIR)/5_3_eco.odb: $(STAGE_STAMPS)/5_3_eco $(PNR_DIR)/5_2_route.odb
-	$(call ECO_PASS,5_2_route,5_3_eco)
+	for corner in ss ff; do \
+	  EXTRACT_STAGE=5_2_route EXTRACT_CORNER=$$corner \
+	    $(OPENROAD) -log $(PNR_DIR)/5_2_route_extract_$$corner.log flow/extract.tcl || exit 1; \
+	done
+	rm -f $(PNR_DIR)/eco_no_access.txt
+	THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(PNR_DIR)/5_3_eco.log flow/eco.tcl && exit 0; \
+	for again in 1 2 3 4 5; do \
+	  listed=$$(cat $(PNR_DIR)/eco_no_access.txt 2>/dev/null | wc -l); \
+	  test $$listed -gt $${last:-0} || exit 1; \
+	  last=$$listed; \
+	  THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(PNR_DIR)/5_3_eco_again_$$again.log flow/eco.tcl && exit 0; \
+	done; exit 1
 
-# A second pass on the first pass's own extraction, since the estimates
-# that the first pass repairs on read its repaired paths fast (run 13:
-# +0.048 ns on the estimate, -0.220 ns in sign-off)
-$(PNR_DIR)/5_4_eco.odb: $(STAGE_STAMPS)/5_4_eco $(PNR_DIR)/5_3_eco.odb
-	$(call ECO_PASS,5_3_eco,5_4_eco)
-
-$(PNR_DIR)/6_final.odb: $(STAGE_STAMPS)/6_final $(PNR_DIR)/5_4_eco.odb
-	FINAL_FROM=5_4_eco $(OPENROAD) -log $(PNR_DIR)/6_final.log flow/final.tcl
+$(PNR_DIR)/6_final.odb: $(STAGE_STAMPS)/6_final $(PNR_DIR)/5_3_eco.odb
+	FINAL_FROM=5_3_eco $(OPENROAD) -log $(PNR_DIR)/6_final.log flow/final.tcl
 
 $(PNR_DIR)/6_final.gds: $(STAGE_STAMPS)/6_gds $(PNR_DIR)/6_final.odb
 	klayout -zz -r flow/stream_gds.py -rd routed_def=$(PNR_DIR)/6_final.def -rd out=$@ \
