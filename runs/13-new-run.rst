@@ -161,3 +161,36 @@ netlist starts at 46.83%. The floorplan check holds the outline and a
 starting utilization of at least 46%; on run 13's placed database it
 fails (``FAIL utilization 45.97% of a 2774.72 x 2135.20 um core``), and a
 settings file with another core width fails its outline item.
+
+5 Layout in the frozen outline (run 14)
+=======================================
+
+Run 14 took a clean checkout of commit ``199fad3`` (run 13's RTL and
+scripts with the frozen outline) from synthesis to GDS, then the sign-off
+command with ``--record``. The sign-off configuration's chain-end crossing
+entries were renewed for this layout first (commit ``00436a2``), since
+placement stitched the chains differently: on the old entries the crossing
+check failed with three unlisted chain ends and four entries that matched
+nothing.
+
+=========================  ================================================================
+Stage                      Result
+=========================  ================================================================
+Floorplan                  core 2,748.50 x 2,116.16 um, die 5,919,345 um2, 46.83% at the
+                           start; floorplan check 62 of 62 on the placed database
+Placement at ss            WNS +0.380 ns, design area 2,927,319 um2
+Clock trees                clk_core latest sink 3.150 ns, clk_rd 2.906 ns; WNS +0.309 ns,
+                           hold at ff +0.083 ns
+Global route               no overflow; WNS +0.203 ns after antenna repair, hold +0.082 ns
+Detailed route             0 violations after 28 minutes (8 threads)
+ECO stage                  extracted at ss -0.590 ns and 46 pins over the slew limit;
+                           repaired on global-route estimates to +0.010 ns and 0 pins;
+                           0 router violations, in one run
+=========================  ================================================================
+
+A second pass of the ECO stage on the first pass's result was tried, to
+repair on that result's own extraction. It read -0.172 ns extracted where
+its global-route estimate read +0.023 ns, and stopped at its first repair
+on RSZ-0074 (the global router read a net of the first pass's result as
+reaching one of its two pins), as release 1.0's ECO stage had on run 11's
+patched database. The pass was taken out of the flow again.
