@@ -194,3 +194,38 @@ its global-route estimate read +0.023 ns, and stopped at its first repair
 on RSZ-0074 (the global router read a net of the first pass's result as
 reaching one of its two pins), as release 1.0's ECO stage had on run 11's
 patched database. The pass was taken out of the flow again.
+
+The sign-off command on run 14's database:
+
+::
+
+   FAIL  electrical   25 of 28 items passed
+         fail slew/func/ss_100C_1v60: 3 pins over; worst u_tbuf/u_buf_a_lo/sram_input_buffer_13522552/A 0.797 ns
+              (at most 0.75), u_merger/_26399_/C1 0.79 ns (at most 0.75)
+   OPEN  slack        64 of 66 items passed
+         fail setup/func/ss_100C_1v60: -0.17158 ns (at least 0), u_tbuf/u_buf_a_hi/rdata[23]$_DFFE_PP_/Q
+              to u_rtab/u_ram_lo/u_macro/addr0[6]; 3 of 19053 endpoints miss, by 0.2311 ns in all
+   PASS  drc          3 of 3 items passed
+   FAIL  goals        3 of 4 items passed
+         fail pending/*: nothing fails under the pending row aizawl_msd:goals: remove the row
+   SIGNOFF FAIL aizawl_msd (not signed off): 25 passed; failed: electrical, goals; open: slack
+
+The die is 5,919,345 um2 and meets its goal; the goals check failed only on
+the pending row left from run 13, which is removed. Hold is +0.044 ns
+(shift at ff), power 109.7 mW at tt. The setup miss is the same path as
+run 13's, a little shorter: the track buffers' read registers sit in the
+SRAM columns at the block's edges and the region table's address pins in
+the columns on the other side, and the estimate that the ECO stage repairs
+on reads the repaired wire-buffer chains about 0.2 ns faster than the
+sign-off extraction. A repair on the extracted parasitics that does not
+rebuild global routes is the next step; the slew misses sit on the same
+kind of long nets.
+
+6 Not run
+=========
+
+The views and the project's own checks on the final netlists (scan shift,
+four-state, timed clock controllers, clock reports) were not run on run 13
+or run 14. The mutant proofs ran on the tree's RTL (commit ``4c140af``),
+the floorplan check on run 14's placement (62 of 62), and CI on clean
+clones of ``f1a4357`` and ``bcf821a`` (12 passed, 0 failed each).

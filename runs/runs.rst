@@ -22,7 +22,8 @@ repair and route stages after its detailed route; it was recorded with
 that detailed route still running, so its starred figures are those of
 the func repair on global routes, equal to run 11's. Run 13 laid out release 1.2's
 tree by a new run of the flow, with the outline sized from its netlist; its
-figures are the sign-off command's.
+figures are the sign-off command's. Run 14 repeated it in the outline
+frozen with release 1.0's RTL; its record is section 5 of run 13's.
 
 ===  ========================  ================  =========  ========  ==========  ========  =====  ==============
 Run  Record                    Stage reached     WNS (ns)   TNS (ns)  Hold (ns)   Overflow  DRC    Cell area
@@ -40,4 +41,5 @@ Run  Record                    Stage reached     WNS (ns)   TNS (ns)  Hold (ns) 
 11   11-eco1-scan              sign-off          -0.956     -106.6    +0.044      0         0      0.585 mm2
 12   12-eco1-repair            detailed route    -0.418 *   -45.22 *  +0.113 *    0         --     --
 13   13-new-run                sign-off          -0.220     -0.68     +0.037      0         0      0.588 mm2
+14   13-new-run (section 5)    sign-off          -0.172     -0.23     +0.044      0         0      0.589 mm2
 ===  ========================  ================  =========  ========  ==========  ========  =====  ==============

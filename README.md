@@ -10,11 +10,11 @@ clk_ring sets thresholds and padding and reads counters. It is one flat
 sky130hd block, `aizawl_msd`, with eight sky130_sram_2kbyte_1rw1r_32x512_8
 macros.
 
-![Final layout of run 13](runs/layout-small.png)
+![Final layout of run 14](runs/layout-small.png)
 
-The picture shows the GDS of run 13: the eight SRAMs in two columns at the
+The picture shows the GDS of run 14: the eight SRAMs in two columns at the
 west and east edges, the logic between them, met4 and met5 supplies over
-all. runs/13-placement.png colors the cells of the same database by unit,
+all. runs/14-placement.png colors the cells of the same database by unit,
 with a legend.
 
 ## Release 1.2
@@ -28,17 +28,22 @@ can no longer tear a copy (plan 6.2). The first two were release 1.1's
 functional ECO; release 1.2 is laid out by a new run of the flow, in the
 outline frozen with release 1.0's RTL.
 
-**Release 1.2 is not signed off.** Run 13 (runs/13-new-run.rst) laid it
-out from a clean checkout of commit `6a34a87` with the outline sized at
-46% from its own netlist, which made the die 6,028,590 um2, over the die
-area goal. The sign-off command on that database (`signoff run --record`,
-runs/signoff.csv) passes 27 checks, among them bench, coverage, mutants,
-equiv, rtl, crossings, gatesim, clocks, electrical, routing, antenna, IR,
-LVS and DRC, and fails goals (the die area) and slack (setup -0.220 ns at ss in func
-and capture, 4 endpoints at a region-table SRAM address pin, from the
-track buffers' read registers across the block). The floorplan now keeps
-release 1.0's outline (commit `199fad3`); that layout has not yet reached
-sign-off.
+**Release 1.2 is not signed off.** Run 14 (runs/13-new-run.rst, section
+5) laid it out from a clean checkout of commit `199fad3` in the frozen
+outline. The sign-off command on that database (`signoff run --record`,
+runs/signoff.csv) gives SIGNOFF FAIL: 25 checks pass, among them bench,
+coverage, mutants, equiv, rtl, crossings, gatesim, clocks, routing,
+antenna, IR, LVS and DRC. Electrical and slack miss. Goals failed only on
+the pending row for run 13's die area, under which nothing failed (the die
+is 5,919,345 um2), and that row is removed.
+Setup misses by 0.172 ns at ss in func and capture at 3 endpoints, from
+the track buffers' read registers across the block to a region-table SRAM
+address pin; the ECO stage repaired these paths on global-route estimates,
+which read them about 0.2 ns faster than the sign-off extraction. Three
+pins are over the 0.75 ns slew limit at ss (0.797 ns at worst). Run 13,
+with the outline sized at 46% from release 1.2's own netlist, had a
+6,028,590 um2 die over the die area goal and setup -0.220 ns; the outline
+has since been frozen at release 1.0's.
 
 Two faults that the requirements rule out stay in release 1.2, with the
 runs that show them (`make bench-misses`, outside CI). The release bound
@@ -61,23 +66,24 @@ Timing figures rest on the SRAM's typical-only model with a 10% derate and
 are estimates wherever a path touches an SRAM; power and IR drop rest on
 5 mW per SRAM and are estimates too.
 
-| Target | Limit | Release 1.2, run 13 | Source |
+| Target | Limit | Release 1.2, run 14 | Source |
 |---|---|---|---|
-| Sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; goals and slack fail | signoff run --record, run 13 |
-| Bench, twelve runs and release_in_walk | all pass | 12 of 12 and release_in_walk (18 of 18 items) | signoff bench, run 13 |
+| Sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; electrical and slack miss; goals failed on a stale pending row | signoff run --record, run 14 |
+| Bench, twelve runs and release_in_walk | all pass | 12 of 12 and release_in_walk (18 of 18 items) | signoff bench, run 14 |
 | Exact-rule runs | all pass | 0 of 3 (closed_behind, many_merges, absorbed_entries) | make bench-misses |
-| Line / branch coverage | 90% / 90% | 100% / 99.3% (one exclusion) | signoff coverage, run 13 |
-| Mutants caught, all / control | 85% / 70% | 30 of 30 / 19 of 20, survivor 111 proved equal at the merger's outputs | signoff mutants, run 13; make mutant-proofs |
+| Line / branch coverage | 90% / 90% | 100% / 99.3% (one exclusion) | signoff coverage, run 14 |
+| Mutants caught, all / control | 85% / 70% | 30 of 30 / 19 of 20, survivor 111 proved equal at the merger's outputs | signoff mutants, run 14; make mutant-proofs |
 | Track pair cycles (512 + 512 events) | at most 2,100 | 2,076 | workload run, FIGURE line |
-| Synthesized cells | at most 111,000 | 59,617 | signoff size, run 13 |
-| Die area | at most 5,950,000 um2 | 6,028,590 um2 (2,794.96 x 2,156.96 um); 5,919,345 um2 in the frozen outline | signoff goals, run 13 |
-| Setup WNS, every mode and corner | at least 0 | -0.220 ns (func and capture at ss) | signoff slack, run 13 |
-| Hold WNS, every mode and corner | at least 0 | +0.037 ns (shift at ff) | signoff slack, run 13 |
-| Power on the workload | -- | 109.6 mW at tt (estimate) | signoff power, run 13 |
-| Static IR drop | at most 2.5% | 0.036% (estimate) | signoff ir, run 13 |
-| Clocks (insertion, skew, clock pin slew) | specification's limits | met | signoff clocks, run 13 |
-| Slew, capacitance, fan-out | SDC and Liberty limits | met | signoff electrical, run 13 |
-| Routing, antenna, DRC, LVS | clean | clean | signoff routing, antenna, drc, lvs, run 13 |
+| Synthesized cells | at most 111,000 | 59,617 | signoff size, run 14 |
+| Die area | at most 5,950,000 um2 | 5,919,345 um2 (2,768.74 x 2,137.92 um); run 13: 6,028,590 | signoff goals, run 14 |
+| Starting utilization | 46% when the outline was frozen | 46.83% in the frozen outline | check_floorplan, run 14 |
+| Setup WNS, every mode and corner | at least 0 | -0.172 ns (func and capture at ss, 3 endpoints) | signoff slack, run 14 |
+| Hold WNS, every mode and corner | at least 0 | +0.044 ns (shift at ff) | signoff slack, run 14 |
+| Slew, capacitance, fan-out | SDC and Liberty limits | 3 pins over the slew limit at ss (0.797 ns at worst); capacitance and fan-out met | signoff electrical, run 14 |
+| Clocks (insertion, skew, clock pin slew) | specification's limits | met | signoff clocks, run 14 |
+| Power on the workload | -- | 109.7 mW at tt (estimate) | signoff power, run 14 |
+| Static IR drop | at most 2.5% | 0.036% (estimate) | signoff ir, run 14 |
+| Routing, antenna, DRC, LVS | clean | clean | signoff routing, antenna, drc, lvs, run 14 |
 | Far-side reset across a transfer's copy and load edges | no torn bundle | 502 of 502 trials (release 1.1's transfer: 83 torn) | make transfer-reset |
 | Event FIFO one-side resets | every offered record counted once | 2,560 of 2,560 | make fifo-reset |
 
@@ -91,7 +97,7 @@ Its synthesis, floorplan, grid and placement are those of run 8
 RTL (commit `78c45d5`) with the same scripts; their stamps matched, so run
 9 ran the clock tree stage and every later stage, the views, the sign-off
 command with `--record` and the project's own checks. runs/signoff.csv has
-held run 13's figures since that run.
+held run 14's figures since that run.
 
 The sign-off command gives **SIGNOFF PASS** (28 checks passed; lock,
 frozen, rebuilt, levels, faults and record not applicable): setup and hold
@@ -138,8 +144,8 @@ Every row of signoff/pending is listed below with its reason.
 
 | Row | Reason |
 |---|---|
-| aizawl_msd:goals | Run 13's die is 6,028,590 um2 against the 5,950,000 um2 goal: the outline was sized at 46% from release 1.2's netlist. The floorplan now keeps release 1.0's outline (5,919,345 um2, 46.83% at the start with release 1.2's netlist); not yet laid out to sign-off. |
-| aizawl_msd:slack | Setup -0.220 ns at ss in func and capture in run 13 (4 endpoints, 0.685 ns in all), from u_tbuf/u_buf_a_hi's read register to u_rtab/u_ram_lo's address pins through seven wire buffers. The ECO stage's repair on global-route estimates reached +0.048 ns; the estimate reads these paths about 0.27 ns faster than the sign-off extraction. |
+| aizawl_msd:electrical | Three pins over the 0.75 ns slew limit at ss in every mode in run 14 (0.797 ns at u_tbuf/u_buf_a_lo's SRAM input buffer, 0.79 ns at a merger gate); the ECO stage's repair on global-route estimates left none over. |
+| aizawl_msd:slack | Setup -0.172 ns at ss in func and capture in run 14 (3 endpoints, 0.231 ns in all; run 13: -0.220 ns), from u_tbuf/u_buf_a_hi's read registers to u_rtab/u_ram_lo's address pins across the block through chains of wire buffers. The ECO stage's repair on global-route estimates reached +0.010 ns; a second pass on its result read -0.172 ns extracted against +0.023 ns estimated and stopped on RSZ-0074. |
 | window_release_bound | The release bound stays at the start of the oldest open regions' track (ages 3 to 16) or 16-address bucket (ages 0 to 2): closed_behind drops 13 and sends 24 of 37 words. An exact bound costs about 39,700 cells in trial synthesis (run 13). Review findings M1, E8 and E9. |
 | merge_limit | A walk makes at most eight merges, and absorbed numbers keep their entries to the end of the next walk: many_merges (JOIN_LIMITS 1) and absorbed_entries (JOIN_LIMITS 8) fail. A 128-entry tagged forward list costs about 18,600 cells and is not proved sufficient. Review finding M2. |
 | mutant_survivors | Survivor 111 (pad_walk loaded in every idle cycle) is proved equal by `make mutant-proofs` at every other merger output and, with each copy's region table and a model of the SRAM inside the check, at the table words. The insert word and key toward the sort window are compared only with insert_valid, and that the window reads them only then rests on reading the RTL. |
@@ -148,7 +154,7 @@ Weaknesses found and not mended, outside the pending rows:
 
 - The ECO stage's router stops with DRT-1231 on RESET_B pins of merger
   flops that the stage did not change (one pin in runs 8 and 9; in run 13
-  two, then a third further on). The make rule now runs the stage again
+  two, then a third further on; none in run 14). The make rule now runs the stage again
   while each run lists a new pin, up to six runs. The cause of the lost
   access points was not found.
 - The status rule after a ring reset (interface description, section
@@ -162,8 +168,11 @@ Weaknesses found and not mended, outside the pending rows:
 - The timed far-reset runs cover one transfer (clk_ring to clk_rd) at the
   slow corner, setup and hold only, mapped by Yosys rather than the flow.
 - The integration notes' figures (pins, latency, insertion, IR drop,
-  chains) are run 9's, of release 1.0; release 1.2's views have not yet
-  been made from a signed-off database.
+  chains) are run 9's, of release 1.0; release 1.2's views were not built
+  in runs 13 and 14, and the project's own checks on the final netlists
+  (scan shift, four-state, timed controllers, clock reports) were not run
+  on them. The floorplan check passed 62 of 62 on run 14's placement, and
+  the mutant proofs on the tree's RTL.
 - The sort window's registers stay exempt from the rtl check's register
   pairing ([[retimed]]): synthesis widens its two entry arrays into
   eight-entry words and renames every bit.
@@ -225,11 +234,12 @@ Other targets:
 | `make own-checks` | floorplan check, netlist simulations, clock reports, view reports, FIFO resets, transfer resets, timed controllers, mutant proofs, and their bad cases |
 | `make signoff` | every result from the committed files: the layout, views, the sign-off command (`--record`) and the own checks |
 
-The build folder takes about 6 GB with a sign-off run. In run 13, at the
+The build folder takes about 6 GB with a sign-off run. In run 14, at the
 pinned thread counts (four, and eight for detailed routing and the ECO
-stage), synthesis to the routed database took 1 hour 15 minutes, the ECO
-stage 33 minutes in three runs (two stopped on DRT-1231), and the sign-off
-run about 45 minutes at -j 8. Release 1.0 rebuilds from a checkout of
+stage), synthesis to the routed database took 1 hour 25 minutes beside
+other runs, the ECO stage 20 minutes, final and GDS 2 minutes, and the
+sign-off run 34 minutes at -j 8 (run 13's ECO stage took 33 minutes in
+three runs, two stopped on DRT-1231). Release 1.0 rebuilds from a checkout of
 commit `7b4a277` with `make signoff`.
 
 ## Layout
