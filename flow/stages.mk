@@ -136,7 +136,7 @@ $(PNR_DIR)/5_cts.odb: $(STAGE_STAMPS)/5_cts $(PNR_DIR)/4_place.odb
 # Routing and the final database
 # ============================================================================
 
-.PHONY: route eco final gds
+.PHONY: route eco size final gds
 
 ROUTE_THREADS ?= 8
 SRAM_GDS      := $(SRAM_KIT)/gds/$(SRAM).gds
@@ -147,6 +147,7 @@ GDS_LEFS      := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 
 route: $(PNR_DIR)/5_2_route.odb
 eco:   $(PNR_DIR)/5_3_eco.odb
+size:  $(PNR_DIR)/5_4_size.odb
 final: $(PNR_DIR)/6_final.odb
 gds:   $(PNR_DIR)/6_final.gds
 
@@ -159,8 +160,11 @@ $(STAGE_STAMPS)/5_2_route: FORCE $(STAGE_STAMPS)/5_1_grt
 $(STAGE_STAMPS)/5_3_eco: FORCE $(STAGE_STAMPS)/5_2_route
 	@scripts/stamp $@ $(STAGE_STAMPS)/5_2_route $(FLOW_TCL) flow/extract.tcl flow/eco.tcl
 
-$(STAGE_STAMPS)/6_final: FORCE $(STAGE_STAMPS)/5_3_eco
-	@scripts/stamp $@ $(STAGE_STAMPS)/5_3_eco $(FLOW_TCL) flow/final.tcl
+$(STAGE_STAMPS)/5_4_size: FORCE $(STAGE_STAMPS)/5_3_eco
+	@scripts/stamp $@ $(STAGE_STAMPS)/5_3_eco $(FLOW_TCL) flow/extract.tcl flow/eco_size.tcl flow/eco_route.tcl
+
+$(STAGE_STAMPS)/6_final: FORCE $(STAGE_STAMPS)/5_4_size
+	@scripts/stamp $@ $(STAGE_STAMPS)/5_4_size $(FLOW_TCL) flow/final.tcl
 
 $(STAGE_STAMPS)/6_gds: FORCE $(STAGE_STAMPS)/6_final
 	@scripts/stamp $@ $(STAGE_STAMPS)/6_final flow/stream_gds.py $(GDS_LEFS) $(SRAM_GDS) $(CELL_GDS)
@@ -191,8 +195,24 @@ $(PNR_DIR)/5_3_eco.odb: $(STAGE_STAMPS)/5_3_eco $(PNR_DIR)/5_2_route.odb
 	  THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(PNR_DIR)/5_3_eco_again_$$again.log flow/eco.tcl && exit 0; \
 	done; exit 1
 
-$(PNR_DIR)/6_final.odb: $(STAGE_STAMPS)/6_final $(PNR_DIR)/5_3_eco.odb
-	FINAL_FROM=5_3_eco $(OPENROAD) -log $(PNR_DIR)/6_final.log flow/final.tcl
+# Sizing on the ECO stage's own extraction, with the same reruns on pins
+# without access points, listed in a file of its own
+$(PNR_DIR)/5_4_size.odb: $(STAGE_STAMPS)/5_4_size $(PNR_DIR)/5_3_eco.odb
+	for corner in ss ff; do \
+	  EXTRACT_STAGE=5_3_eco EXTRACT_CORNER=$$corner \
+	    $(OPENROAD) -log $(PNR_DIR)/5_3_eco_extract_$$corner.log flow/extract.tcl || exit 1; \
+	done
+	rm -f $(PNR_DIR)/5_4_size_no_access.txt
+	THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(PNR_DIR)/5_4_size.log flow/eco_size.tcl && exit 0; \
+	for again in 1 2 3 4 5; do \
+	  listed=$$(cat $(PNR_DIR)/5_4_size_no_access.txt 2>/dev/null | wc -l); \
+	  test $$listed -gt $${last:-0} || exit 1; \
+	  last=$$listed; \
+	  THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $(PNR_DIR)/5_4_size_again_$$again.log flow/eco_size.tcl && exit 0; \
+	done; exit 1
+
+$(PNR_DIR)/6_final.odb: $(STAGE_STAMPS)/6_final $(PNR_DIR)/5_4_size.odb
+	FINAL_FROM=5_4_size $(OPENROAD) -log $(PNR_DIR)/6_final.log flow/final.tcl
 
 $(PNR_DIR)/6_final.gds: $(STAGE_STAMPS)/6_gds $(PNR_DIR)/6_final.odb
 	klayout -zz -r flow/stream_gds.py -rd routed_def=$(PNR_DIR)/6_final.def -rd out=$@ \
