@@ -2,9 +2,9 @@
 .. plan.rst  Aizawl-MSD specification
 .. ----------------------------------------------------------------------------
 
-=====================================
+=======================================
 Aizawl-MSD Media Surface Defect Scanner
-=====================================
+=======================================
 
 1 Design
 ========
@@ -206,7 +206,7 @@ in increasing key order.
 4.1 Input stage
 ---------------
 
-Every rd_ input is registered at the boundary. A word with rd_valid low
+Every ``rd_*`` input is registered at the boundary. A word with rd_valid low
 carries no bit cells and changes nothing. The eight 6-bit samples are signed
 two's complement values (-32 to 31). Sample i is rd_sample[6i+5:6i] and bit
 cell i of the word is cell 8t+i of the stream.
@@ -235,7 +235,7 @@ alternate cells gives a baseline near 0 and an envelope near 20 in every lane.
 4.3 Detector lanes
 ------------------
 
-Lane i flags cell i of a gated word. With d_i = s_i - b and a_i = |d_i|
+Lane i flags cell i of a gated word. With ``d_i = s_i - b`` and ``a_i = |d_i|``
 (the cell's amplitude, 0 to 63), the flags are:
 
 ============  =============================================================
