@@ -23,7 +23,9 @@ that detailed route still running, so its starred figures are those of
 the func repair on global routes, equal to run 11's. Run 13 laid out release 1.2's
 tree by a new run of the flow, with the outline sized from its netlist; its
 figures are the sign-off command's. Run 14 repeated it in the outline
-frozen with release 1.0's RTL; its record is section 5 of run 13's.
+frozen with release 1.0's RTL; its record is section 5 of run 13's. Run
+15 is run 14's build carried through the sizing stage added after it; its
+figures are the sign-off command's.
 
 ===  ========================  ================  =========  ========  ==========  ========  =====  ==============
 Run  Record                    Stage reached     WNS (ns)   TNS (ns)  Hold (ns)   Overflow  DRC    Cell area
@@ -42,4 +44,5 @@ Run  Record                    Stage reached     WNS (ns)   TNS (ns)  Hold (ns) 
 12   12-eco1-repair            detailed route    -0.418 *   -45.22 *  +0.113 *    0         --     --
 13   13-new-run                sign-off          -0.220     -0.68     +0.037      0         0      0.588 mm2
 14   13-new-run (section 5)    sign-off          -0.172     -0.23     +0.044      0         0      0.589 mm2
+15   15-sizing                 sign-off          +0.114     0.00      +0.045      0         0      0.589 mm2
 ===  ========================  ================  =========  ========  ==========  ========  =====  ==============
