@@ -80,7 +80,7 @@ numbered S1 to S6. Section 3 lists the review of the release bound of release
      - The clk_rd controller sits at the inner end of the west corridor with
        scan_clk entering above it; root 1.2 ns and tree 2.0 ns in every mode.
      - insertion-delay table of every tree in every mode at ss and ff
-       (make clock-reports; run 9)
+       (make clock-reports; runs 9 and 15)
    * - R7
      - After a track of 512 isolated events, the next track's events each
        needed a new entry before any was freed (1,024 entries).

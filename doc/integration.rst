@@ -15,11 +15,12 @@ per disk surface, each between the read-channel interface and the DMA
 fabric. The top places each copy as a hard macro from the views that
 ``make views`` builds (section 9), and needs no other file of the block.
 
-Figures in these notes name the run that made them. They come from run 9,
-the run of release 1.0, and every figure carries its run in the table or
-sentence that gives it. The sign-off command and the project's own checks
-pass on run 9 (see the README). Figures that rest on the SRAM's
-typical-only model are estimates (section 8).
+Figures in these notes name the run that made them. They come from run
+15, the run of release 1.2, and every figure carries its run in the table
+or sentence that gives it. The sign-off command passes on run 15, and the
+project's own checks ran on its database and views (see the README).
+Figures that rest on the SRAM's typical-only model are estimates (section
+8).
 
 2 Outline and pins
 ==================
@@ -27,7 +28,7 @@ typical-only model are estimates (section 8).
 2.1 Outline
 -----------
 
-The block is a rectangle of 2,768.74 x 2,137.92 um (``run 9``, abstract
+The block is a rectangle of 2,768.74 x 2,137.92 um (``run 15``, abstract
 LEF). Signals inside use met1 to met4 and the supply straps use met4 and
 met5. The abstract blocks every layer from li1 to met5 over the whole
 outline, so the top routes no wire over the block and reaches it only at
@@ -39,10 +40,10 @@ its pins and its met5 supply straps.
 Pins are grouped by interface, and each group sits on the edge that faces
 its partner. Pins on the west and east edges are on met3, and pins on the
 north edge are on met4. No pin is on the south edge. The groups are listed
-below, with their positions on the edge in ``run 9``.
+below, with their positions on the edge in ``run 15``.
 
 ==============  ======  =====  ====  ===============================================================
-Group           Edge    Layer  Pins  Position along the edge (``run 9``)   
+Group           Edge    Layer  Pins  Position along the edge (``run 15``)  
 ==============  ======  =====  ====  ===============================================================
 Read channel    west    met3   62    clk_rd, rst_rd_n and rd_* between y = 1,028 and 1,110 um;
                                      clk_rd at y = 1,061.8 um, the middle of the west corridor
@@ -67,7 +68,7 @@ mid-height of the west and east edges.
 
 The supply pins are the block's met5 straps, VDD and VSS, 1.6 um wide,
 running east to west over the whole core, 27.2 um apart for each net and
-alternating. The abstract of ``run 9`` has 78 VDD and 79 VSS shapes. The
+alternating. The abstract of ``run 15`` has 78 VDD and 79 VSS shapes. The
 top connects its own met5 or upper grid to every strap. Inside the block
 the met5 straps drop to met4 straps and to the met1 rails, and every SRAM
 takes its supply from the met4 and met5 grid.
@@ -83,7 +84,7 @@ each meet.
 ==========================================  ==========  ========  =======================================
 Level                                       Share       At 1.8 V  Measured
 ==========================================  ==========  ========  =======================================
-Block, from its met5 pins to any cell       0.5%        9 mV      0.036% (0.655 mV), ``run 9``, estimate
+Block, from its met5 pins to any cell       0.5%        9 mV      0.036% (0.655 mV), ``run 15``, estimate
 Top, from its supply pads to the met5 pins  2.0%        36 mV     not run in the block's repository
 Total                                       2.5%        45 mV
 ==========================================  ==========  ========  =======================================
@@ -129,27 +130,27 @@ includes that cell's delay into the pin. The table below gives the largest
 late arrival and the skew at ss for each tree, with the specification's
 caps, from the insertion table that ``make clock-reports`` writes.
 
-=========  ===========  =========  ==========  ==========  ===========  ===========  ========
+=========  ===========  =========  ==========  ==========  ===========  ===========  =========
 Mode       Tree         Clock      Max (ns)    Skew (ns)   Cap (ns)     Skew limit   Run
-=========  ===========  =========  ==========  ==========  ===========  ===========  ========
-func       clk_rd       clk_rd     2.812       0.136       3.2          0.6          ``run 9``
-func       clk_core     clk_core   3.115       0.495       3.2          0.6          ``run 9``
-func       clk_ring     clk_ring   1.508       0.112       4.0          0.8          ``run 9``
-shift      clk_rd       scan_clk   2.981       0.136       3.2          0.8          ``run 9``
-shift      clk_core     scan_clk   3.020       0.495       3.2          0.8          ``run 9``
-shift      clk_ring     scan_clk   2.820       0.112       4.0          0.8          ``run 9``
-shift      all three    scan_clk   3.020       0.495       --           0.8          ``run 9``
-capture    clk_rd       clk_rd     2.812       0.136       3.2          0.6          ``run 9``
-capture    clk_core     clk_core   3.115       0.495       3.2          0.6          ``run 9``
-capture    clk_ring     scan_clk   2.820       0.112       4.0          0.8          ``run 9``
-=========  ===========  =========  ==========  ==========  ===========  ===========  ========
+=========  ===========  =========  ==========  ==========  ===========  ===========  =========
+func       clk_rd       clk_rd     2.815       0.229       3.2          0.6          ``run 15``
+func       clk_core     clk_core   3.025       0.378       3.2          0.6          ``run 15``
+func       clk_ring     clk_ring   1.502       0.111       4.0          0.8          ``run 15``
+shift      clk_rd       scan_clk   2.937       0.229       3.2          0.8          ``run 15``
+shift      clk_core     scan_clk   2.957       0.378       3.2          0.8          ``run 15``
+shift      clk_ring     scan_clk   2.740       0.111       4.0          0.8          ``run 15``
+shift      all three    scan_clk   2.957       0.378       --           0.8          ``run 15``
+capture    clk_rd       clk_rd     2.815       0.229       3.2          0.6          ``run 15``
+capture    clk_core     clk_core   3.025       0.378       3.2          0.6          ``run 15``
+capture    clk_ring     scan_clk   2.740       0.111       4.0          0.8          ``run 15``
+=========  ===========  =========  ==========  ==========  ===========  ===========  =========
 
 In capture the fast trees see the same gate and mux as in func, since the
 timer treats the gate as open, so their figures equal those of func. At ff
-every figure is at most 1.196 ns. The controllers' own registers arrive at
-0.626 ns (clk_rd) and 0.309 ns (clk_core) at ss in ``run 9``. Every tree
-is within its cap, clk_core by 85 ps when counted from the driving cell's
-input as here, and by 180 ps counted from the pin (section 4.3).
+every figure is at most 1.167 ns. The controllers' own registers arrive at
+0.659 ns (clk_rd) and 0.291 ns (clk_core) at ss in ``run 15``. Every tree
+is within its cap, clk_core by 175 ps when counted from the driving cell's
+input as here, and by 256 ps counted from the pin (section 4.3).
 
 4.3 Latency for balancing
 -------------------------
@@ -164,20 +165,20 @@ late arrival at the registers of each tree.
 =========  =========  ===================  ===================  ===================  ========
 Mode       Pin        Tree                 ss mean / max (ns)   ff mean / max (ns)   Run
 =========  =========  ===================  ===================  ===================  ========
-func       clk_rd     clk_rd               2.369 / 2.454        0.895 / 0.921        ``run 9``
-func       clk_core   clk_core             2.728 / 3.020        1.052 / 1.162        ``run 9``
-func       clk_ring   clk_ring             1.383 / 1.452        0.553 / 0.580        ``run 9``
-shift      scan_clk   all three            2.646 / 2.901        1.040 / 1.145        ``run 9``
-capture    clk_rd     clk_rd               2.369 / 2.454        0.895 / 0.921        ``run 9``
-capture    clk_core   clk_core             2.728 / 3.020        1.052 / 1.162        ``run 9``
-capture    scan_clk   clk_ring             2.632 / 2.701        1.023 / 1.050        ``run 9``
+func       clk_rd     clk_rd               2.396 / 2.474        0.904 / 0.942        ``run 15``
+func       clk_core   clk_core             2.791 / 2.944        1.074 / 1.136        ``run 15``
+func       clk_ring   clk_ring             1.401 / 1.445        0.560 / 0.579        ``run 15``
+shift      scan_clk   all three            2.690 / 2.837        1.055 / 1.122        ``run 15``
+capture    clk_rd     clk_rd               2.396 / 2.474        0.904 / 0.942        ``run 15``
+capture    clk_core   clk_core             2.791 / 2.944        1.074 / 1.136        ``run 15``
+capture    scan_clk   clk_ring             2.577 / 2.620        1.003 / 1.022        ``run 15``
 =========  =========  ===================  ===================  ===================  ========
 
 Against a neighbor whose registers sit 3.0 ns behind the root of its tree
-at ss, the top must bring the edge to clk_rd about 0.63 ns, and to
-clk_core about 0.27 ns, later than to that root (``run 9``). A slow edge at
+at ss, the top must bring the edge to clk_rd about 0.60 ns, and to
+clk_core about 0.21 ns, later than to that root (``run 15``). A slow edge at
 the pin adds to these figures. With the constraints' clkbuf_8 on the pin the
-mean becomes 2.728 ns on clk_rd and 2.823 ns on clk_core (``run 9``), most
+mean becomes 2.737 ns on clk_rd and 2.872 ns on clk_core (``run 15``), most
 of the difference on clk_rd, whose pin drives the corridor wire to its
 port buffer. clk_ring and scan_clk
 cross no data path to a neighbor in the same window and need no balancing
@@ -247,14 +248,17 @@ Chain i runs from scan_in[i] to scan_out[i]. The eight chains are listed
 below. The controllers' own registers are not scanned.
 
 ==========  ==========  ===================================
-Chains      Domain      Length, release 1.0 (``run 9``)
+Chains      Domain      Length, release 1.2 (``run 15``)
 ==========  ==========  ===================================
-0 and 1     clk_rd      748 and 748
-2 to 6      clk_core    1,032 to 1,033
-7           clk_ring    345
+0 and 1     clk_rd      753 and 753
+2 to 6      clk_core    1,161 to 1,162
+7           clk_ring    363
 ==========  ==========  ===================================
 
-Placement stitches the chains, so their lengths follow each layout.
+Placement stitches the chains, so their lengths follow each layout. The
+scan shift run on run 15's final netlist (``make scan-sim``) finds each
+chain's first bit out after as many shifts as its length, and compares 256
+to 1,055 bits a chain with no miss.
 
 7 Resets
 ========

@@ -264,7 +264,7 @@ error on any failure and writes its figures to ``build/occ_timed/waveforms.tsv``
 
 The RTL run simulates the two controllers of ``rtl/`` with the kit's
 functional cell models at zero delay. The netlist runs take the final
-netlist of run 9 (``build/pnr/6_final.v`` of ``build/pnr/6_final.odb``)
+netlist of run 15 (``build/pnr/6_final.v`` of ``build/pnr/6_final.odb``)
 with the kit's timing cell models (FUNCTIONAL not defined, Icarus Verilog 13
 with ``-gspecify -ginterconnect -T max``) and an SDF per corner. OpenSTA's
 ``write_sdf`` writes the SDF from the database, the corner's cell Liberty and
@@ -273,17 +273,17 @@ the extracted SPEF of the hand-off views, one session per corner
 
 Icarus reads an SDF of the whole block too slowly to use, so
 ``tests/occ/timed_netlist.py`` keeps the clock network alone: the cells in
-the fan-in of the two muxes, the trees and the 6,666 clock pins at their ends
-in run 9 (1,496 on clk_rd, 5,170 on clk_core, eight of them SRAM clk0 pins).
+the fan-in of the two muxes, the trees and the 7,323 clock pins at their ends
+in run 15 (1,506 on clk_rd, 5,817 on clk_core, eight of them SRAM clk0 pins).
 Its delays come from the whole block's SDF, so the cells left out still load
-every edge. Per corner, 7,252 cells and 14,596 wires were annotated in run 9.
+every edge. Per corner, 8,149 cells and 16,175 wires were annotated in run 15.
 The eight SRAM cells take no arcs, since the SRAM model has no specify block,
 and their wire delays are annotated. Icarus applies no timing check, so the
-checks of 6,672 cells were read and not used.
+checks of 7,329 cells were read and not used.
 
 The pulse figures below were measured at each controller's output and over
-every clock pin of the domain, over four triggers per domain (run 9, 32 of 32
-checks passed in each run).
+every clock pin of the domain, over four triggers per domain (run 15, 32 of
+32 checks passed in each run).
 
 ========  =========================  ===============  ==============  ============  ==================  =========  =============  ========
 Domain    Source                     Point            High (ns)       Spacing (ns)  Trigger to first    Pulses     Narrowest      Glitches
@@ -291,19 +291,19 @@ Domain    Source                     Point            High (ns)       Spacing (n
                                                                                                         trigger
 ========  =========================  ===============  ==============  ============  ==================  =========  =============  ========
 clk_rd    RTL                        output           5.000           10.000        30.300 to 39.800    2          5.000          0
-clk_rd    netlist+SDF ss_100C_1v60   output           5.206           10.000        33.683 to 41.583    2          4.794          0
-clk_rd    netlist+SDF ss_100C_1v60   1,496 pins       5.147 to 5.163  10.000        34.949 to 42.979    2          4.837          0
-clk_rd    netlist+SDF ff_n40C_1v95   output           5.053           10.000        30.755 to 40.255    2          4.947          0
-clk_rd    netlist+SDF ff_n40C_1v95   1,496 pins       5.023 to 5.030  10.000        31.259 to 40.803    2          4.970          0
+clk_rd    netlist+SDF ss_100C_1v60   output           5.206           10.000        31.613 to 41.113    2          4.794          0
+clk_rd    netlist+SDF ss_100C_1v60   1,506 pins       5.137 to 5.182  10.000        32.764 to 42.481    2          4.818          0
+clk_rd    netlist+SDF ff_n40C_1v95   output           5.051           10.000        30.768 to 40.268    2          4.949          0
+clk_rd    netlist+SDF ff_n40C_1v95   1,506 pins       5.013 to 5.044  10.000        31.220 to 40.817    2          4.956          0
 clk_core  RTL                        output           6.000           12.000        38.300 to 44.200    2          6.000          0
-clk_core  netlist+SDF ss_100C_1v60   output           6.259           12.000        39.329 to 45.229    2          5.741          0
-clk_core  netlist+SDF ss_100C_1v60   5,170 pins       6.172 to 6.208  12.000        40.795 to 47.166    2          5.792          0
-clk_core  netlist+SDF ff_n40C_1v95   output           6.072           12.000        38.668 to 44.568    2          5.928          0
-clk_core  netlist+SDF ff_n40C_1v95   5,170 pins       6.028 to 6.052  12.000        39.254 to 45.339    2          5.948          0
+clk_core  netlist+SDF ss_100C_1v60   output           6.208           12.000        39.466 to 45.366    2          5.792          0
+clk_core  netlist+SDF ss_100C_1v60   5,817 pins       6.062 to 6.101  12.000        40.820 to 47.081    2          5.899          0
+clk_core  netlist+SDF ff_n40C_1v95   output           6.040           12.000        38.730 to 44.630    2          5.960          0
+clk_core  netlist+SDF ff_n40C_1v95   5,817 pins       5.981 to 6.007  12.000        39.265 to 45.311    2          5.981          0
 ========  =========================  ===============  ==============  ============  ==================  =========  =============  ========
 
-On run 9 the SDF of each corner annotated 7,252 cells and 14,596 wires with
-no error and no unmatched path.
+On run 15 the SDF of each corner annotated 8,149 cells and 16,175 wires
+with no error and no unmatched path.
 
 Every run also counted no extra or missing edge in shift and no rising edge
 while capture and shift changed places. The trigger passes a two-stage
@@ -319,21 +319,21 @@ to the clock pins, is given below as a check of the annotation.
 ========  =============  ==================  ===================
 Domain    Corner         func (ns)           shift, scan_clk (ns)
 ========  =============  ==================  ===================
-clk_rd    ss_100C_1v60   2.549 to 2.679      2.710 to 2.840
-clk_rd    ff_n40C_1v95   0.959 to 1.003      1.040 to 1.084
-clk_core  ss_100C_1v60   2.495 to 2.966      2.406 to 2.877
-clk_core  ff_n40C_1v95   0.954 to 1.139      0.950 to 1.135
+clk_rd    ss_100C_1v60   2.464 to 2.681      2.581 to 2.798
+clk_rd    ff_n40C_1v95   0.920 to 1.017      0.983 to 1.080
+clk_core  ss_100C_1v60   2.520 to 2.881      2.455 to 2.816
+clk_core  ff_n40C_1v95   0.965 to 1.111      0.967 to 1.113
 ========  =============  ==================  ===================
 
-With the constraints' 5% late derate applied, the ss maxima (2.966 and
-2.679 ns) come within 1 ps of the clock reports of run 9 (3.115 ns on
-clk_core, 2.812 ns on clk_rd), so the tree's delays were taken in full.
+With the constraints' 5% late derate applied, the ss maxima (2.881 and
+2.681 ns) come within 1 ps of the clock reports of run 15 (3.025 ns on
+clk_core, 2.815 ns on clk_rd), so the tree's delays were taken in full.
 
 ``make occ-timed`` writes both SDF files and runs the RTL and both corners,
 and ``make occ-timed-case`` runs the bad input. In
 ``tests/cases/occ_timed_latch_bypassed`` the clk_core gate is replaced by an
 AND of the clock and its enable. At ss the bench then fails 5 checks in
-run 9: each clk_core trigger gives three pulses at the output and at every
+run 15: each clk_core trigger gives three pulses at the output and at every
 clock pin, and each entry into capture from func leaves a runt, while
 clk_rd still passes.
 
@@ -357,22 +357,23 @@ cycle, and SymbiYosys (smtbmc with Yices) first searches 12 cycles from
 reset for a difference at the outputs and then proves equality by
 k-induction, with every register pair of the two copies asserted equal in
 the same run. An undecided proof fails. The results on the tree's RTL,
-from a run of ``make mutant-proofs`` on commit ``4c140af`` (run 13), are
-given below; time is the search and the proof together.
+from the run of ``make mutant-proofs`` among run 15's own checks (commit
+``1d67cc7``, beside other runs), are given below; time is the search and
+the proof together.
 
 =======  ==============================================  ======================================  =======  =========
 Mutant   Change                                          Result                                  Depth    Time
 =======  ==============================================  ======================================  =======  =========
-108      the forward list's full flag ANDs only          equal at every merger output in every   k = 2    640 s
+108      the forward list's full flag ANDs only          equal at every merger output in every   k = 2    828 s
          entries 0 to 4 (stuck at 1 after entry 4)       cycle; proved with the invariant that
                                                          the list fills from entry 0
-111      pad_walk is loaded in every idle cycle,         equal at every strobed output; five     k = 2    746 s
+111      pad_walk is loaded in every idle cycle,         equal at every strobed output; five     k = 2    957 s
          not only at walk start                          data outputs compared only while their
                                                          strobes are high
-111      the same, with each copy's region table and     equal at every other merger output and  k = 2    1,567 s
-         its SRAMs inside the check (pad_walk_table)     both watched table words in every cycle;
-                                                         the insert word and key compared only
-                                                         with insert_valid
+111      the same, with each copy's region table and     equal at every other merger output and  k = 2    1,621 s
+         its SRAMs inside the check (pad_walk_table)     both watched table words in every
+                                                         cycle; the insert word and key
+                                                         compared only with insert_valid
 =======  ==============================================  ======================================  =======  =========
 
 Mutant 108 is therefore proved equal to the design. Mutant 111 does differ at

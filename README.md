@@ -10,12 +10,12 @@ clk_ring sets thresholds and padding and reads counters. It is one flat
 sky130hd block, `aizawl_msd`, with eight sky130_sram_2kbyte_1rw1r_32x512_8
 macros.
 
-![Final layout of run 14](runs/layout-small.png)
+![Final layout of run 15](runs/layout-small.png)
 
-The picture shows the GDS of run 14: the eight SRAMs in two columns at the
+The picture shows the GDS of run 15: the eight SRAMs in two columns at the
 west and east edges, the logic between them, met4 and met5 supplies over
-all. runs/14-placement.png colors the cells of the same database by unit,
-with a legend.
+all. runs/14-placement.png colors the cells of run 14's placement by unit,
+with a legend; run 15 keeps that placement and changes 12 cells.
 
 ## Release 1.2
 
@@ -28,22 +28,20 @@ can no longer tear a copy (plan 6.2). The first two were release 1.1's
 functional ECO; release 1.2 is laid out by a new run of the flow, in the
 outline frozen with release 1.0's RTL.
 
-**Release 1.2 is not signed off.** Run 14 (runs/13-new-run.rst, section
-5) laid it out from a clean checkout of commit `199fad3` in the frozen
-outline. The sign-off command on that database (`signoff run --record`,
-runs/signoff.csv) gives SIGNOFF FAIL: 25 checks pass, among them bench,
-coverage, mutants, equiv, rtl, crossings, gatesim, clocks, routing,
-antenna, IR, LVS and DRC. Electrical and slack miss. Goals failed only on
-the pending row for run 13's die area, under which nothing failed (the die
-is 5,919,345 um2), and that row is removed.
-Setup misses by 0.172 ns at ss in func and capture at 3 endpoints, from
-the track buffers' read registers across the block to a region-table SRAM
-address pin; the ECO stage repaired these paths on global-route estimates,
-which read them about 0.2 ns faster than the sign-off extraction. Three
-pins are over the 0.75 ns slew limit at ss (0.797 ns at worst). Run 13,
-with the outline sized at 46% from release 1.2's own netlist, had a
-6,028,590 um2 die over the die area goal and setup -0.220 ns; the outline
-has since been frozen at release 1.0's.
+**Release 1.2 is signed off.** Run 15 (runs/15-sizing.rst) is run 14's
+build, a clean checkout of commit `199fad3` laid out in the frozen outline
+(runs/13-new-run.rst, section 5), carried forward to commit `50aa451`,
+which adds the sizing stage: every stamp up to the ECO stage matched, so
+the sizing stage, the final stage and GDS ran. The sizing stage changes
+drive strengths on the ECO stage's own extraction, where run 14 had missed
+setup by 0.172 ns at 3 endpoints and had 3 pins over the slew limit. The
+sign-off command on run 15's database (`signoff run --record` at commit
+`1d67cc7`, runs/signoff.csv) gives **SIGNOFF PASS**: 28 checks pass (lock,
+frozen, rebuilt, levels, faults and record not applicable; lock passes
+2 of 2 when run in the working copy). Setup is +0.114 ns at ss in func and
+capture, hold +0.045 ns in shift at ff, and no pin is over the slew,
+capacitance or fan-out limits. The project's own checks on run 15's
+database and views are listed under "Own checks on run 15" below.
 
 Two faults that the requirements rule out stay in release 1.2, with the
 runs that show them (`make bench-misses`, outside CI). The release bound
@@ -66,30 +64,48 @@ Timing figures rest on the SRAM's typical-only model with a 10% derate and
 are estimates wherever a path touches an SRAM; power and IR drop rest on
 5 mW per SRAM and are estimates too.
 
-| Target | Limit | Release 1.2, run 14 | Source |
+| Target | Limit | Release 1.2, run 15 | Source |
 |---|---|---|---|
-| Sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; electrical and slack miss; goals failed on a stale pending row | signoff run --record, run 14 |
-| Bench, twelve runs and release_in_walk | all pass | 12 of 12 and release_in_walk (18 of 18 items) | signoff bench, run 14 |
+| Sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks | signoff run --record, run 15 |
+| Bench, twelve runs and release_in_walk | all pass | 12 of 12 and release_in_walk (18 of 18 items) | signoff bench, run 15 |
 | Exact-rule runs | all pass | 0 of 3 (closed_behind, many_merges, absorbed_entries) | make bench-misses |
-| Line / branch coverage | 90% / 90% | 100% / 99.3% (one exclusion) | signoff coverage, run 14 |
-| Mutants caught, all / control | 85% / 70% | 30 of 30 / 19 of 20, survivor 111 proved equal at the merger's outputs | signoff mutants, run 14; make mutant-proofs |
+| Line / branch coverage | 90% / 90% | 100% / 99.3% (one exclusion) | signoff coverage, run 15 |
+| Mutants caught, all / control | 85% / 70% | 30 of 30 / 19 of 20, survivor 111 proved equal at the merger's outputs | signoff mutants, run 15; make mutant-proofs |
 | Track pair cycles (512 + 512 events) | at most 2,100 | 2,076 | workload run, FIGURE line |
-| Synthesized cells | at most 111,000 | 59,617 | signoff size, run 14 |
-| Die area | at most 5,950,000 um2 | 5,919,345 um2 (2,768.74 x 2,137.92 um); run 13: 6,028,590 | signoff goals, run 14 |
-| Starting utilization | 46% when the outline was frozen | 46.83% in the frozen outline | check_floorplan, run 14 |
-| Setup WNS, every mode and corner | at least 0 | -0.172 ns (func and capture at ss, 3 endpoints) | signoff slack, run 14 |
-| Hold WNS, every mode and corner | at least 0 | +0.044 ns (shift at ff) | signoff slack, run 14 |
-| Slew, capacitance, fan-out | SDC and Liberty limits | 3 pins over the slew limit at ss (0.797 ns at worst); capacitance and fan-out met | signoff electrical, run 14 |
-| Clocks (insertion, skew, clock pin slew) | specification's limits | met | signoff clocks, run 14 |
-| Power on the workload | -- | 109.7 mW at tt (estimate) | signoff power, run 14 |
-| Static IR drop | at most 2.5% | 0.036% (estimate) | signoff ir, run 14 |
-| Routing, antenna, DRC, LVS | clean | clean | signoff routing, antenna, drc, lvs, run 14 |
+| Synthesized cells | at most 111,000 | 59,617 | signoff size, run 15 |
+| Die area | at most 5,950,000 um2 | 5,919,345 um2 (2,768.74 x 2,137.92 um); run 13: 6,028,590 | signoff goals, run 15 |
+| Starting utilization | 46% when the outline was frozen | 46.83% in the frozen outline | check_floorplan, run 15 (run 14's placement) |
+| Setup WNS, every mode and corner | at least 0 | +0.114 ns (func and capture at ss); run 14: -0.172 | signoff slack, run 15 |
+| Hold WNS, every mode and corner | at least 0 | +0.045 ns (shift at ff) | signoff slack, run 15 |
+| Slew, capacitance, fan-out | SDC and Liberty limits | met (run 14: 3 pins over the slew limit) | signoff electrical, run 15 |
+| Clocks (insertion, skew, clock pin slew) | specification's limits | met | signoff clocks, run 15 |
+| Power on the workload | -- | 109.7 mW at tt (estimate) | signoff power, run 15 |
+| Static IR drop | at most 2.5% | 0.036% (estimate) | signoff ir, run 15 |
+| Routing, antenna, DRC, LVS | clean | clean | signoff routing, antenna, drc, lvs, run 15 |
 | Far-side reset across a transfer's copy and load edges | no torn bundle | 502 of 502 trials (release 1.1's transfer: 83 torn) | make transfer-reset |
 | Event FIFO one-side resets | every offered record counted once | 2,560 of 2,560 | make fifo-reset |
 
+### Own checks on run 15
+
+`make views` and then `make -k own-checks` ran on run 15's database, in
+its build folder at commit `1d67cc7`. Each bad case was rejected.
+
+| Check | Result on run 15 | Bad case |
+|---|---|---|
+| Floorplan and scan targets (check_floorplan) | 62 of 62; 46.83% of a 2,748.50 x 2,116.16 um core | rotated macro and met5 wire rejected |
+| Scan chains on the final netlist (make scan-sim) | 8 of 8 (753, 753, 1,161 to 1,162, 363) | cut, crossed and stuck-mux chains rejected |
+| Four-state run (make xsim) | 5 of 5; 1,386 output samples, none unknown | undriven defect_valid rejected |
+| Clock controllers, zero-delay netlist (make occ-netlist) | 30 of 30 | closed core gate rejected |
+| Insertion delay and skew, every tree, mode and corner (make clock-reports) | 32 rows within caps and limits; clk_core 3.025 ns at ss against 3.2, skew 0.378 ns | missing capture rows rejected |
+| Timed clock controllers, RTL / SDF at ss / SDF at ff (make occ-timed) | 32 of 32 each; SDF wholly annotated (8,149 cells, 16,175 wires) | bypassed gate latch rejected |
+| View reports (utilization, clock latency) | written | missing cell area rejected |
+| Event FIFO one-side resets (make fifo-reset) | 2,560 of 2,560 | three broken FIFOs rejected |
+| Far-side reset across a transfer (make transfer-reset) | 502 of 502 | release 1.1's transfer: 83 torn, rejected |
+| Mutant proofs (make mutant-proofs) | 108 proved equal; 111 proved equal at every other merger output and the table words (828, 957 and 1,621 s) | three unequal copies rejected (two by a difference, one by an undecided proof) |
+
 ## Release 1.0
 
-Release 1.0 is the block's last signed-off release. Its figures come from
+Release 1.0 was signed off before release 1.2. Its figures come from
 run 9 (runs/09-late-sinks.rst), made in a clean checkout of commit
 `71cbe5b`; run 12 rebuilt it from commit `03db977` to the same figures.
 Its synthesis, floorplan, grid and placement are those of run 8
@@ -97,7 +113,7 @@ Its synthesis, floorplan, grid and placement are those of run 8
 RTL (commit `78c45d5`) with the same scripts; their stamps matched, so run
 9 ran the clock tree stage and every later stage, the views, the sign-off
 command with `--record` and the project's own checks. runs/signoff.csv has
-held run 14's figures since that run.
+held run 15's figures since that run.
 
 The sign-off command gives **SIGNOFF PASS** (28 checks passed; lock,
 frozen, rebuilt, levels, faults and record not applicable): setup and hold
@@ -144,8 +160,6 @@ Every row of signoff/pending is listed below with its reason.
 
 | Row | Reason |
 |---|---|
-| aizawl_msd:electrical | Three pins over the 0.75 ns slew limit at ss in every mode in run 14 (0.797 ns at u_tbuf/u_buf_a_lo's SRAM input buffer, 0.79 ns at a merger gate); the ECO stage's repair on global-route estimates left none over. |
-| aizawl_msd:slack | Setup -0.172 ns at ss in func and capture in run 14 (3 endpoints, 0.231 ns in all; run 13: -0.220 ns), from u_tbuf/u_buf_a_hi's read registers to u_rtab/u_ram_lo's address pins across the block through chains of wire buffers. The ECO stage's repair on global-route estimates reached +0.010 ns; a second pass on its result read -0.172 ns extracted against +0.023 ns estimated and stopped on RSZ-0074. |
 | window_release_bound | The release bound stays at the start of the oldest open regions' track (ages 3 to 16) or 16-address bucket (ages 0 to 2): closed_behind drops 13 and sends 24 of 37 words. An exact bound costs about 39,700 cells in trial synthesis (run 13). Review findings M1, E8 and E9. |
 | merge_limit | A walk makes at most eight merges, and absorbed numbers keep their entries to the end of the next walk: many_merges (JOIN_LIMITS 1) and absorbed_entries (JOIN_LIMITS 8) fail. A 128-entry tagged forward list costs about 18,600 cells and is not proved sufficient. Review finding M2. |
 | mutant_survivors | Survivor 111 (pad_walk loaded in every idle cycle) is proved equal by `make mutant-proofs` at every other merger output and, with each copy's region table and a model of the SRAM inside the check, at the table words. The insert word and key toward the sort window are compared only with insert_valid, and that the window reads them only then rests on reading the RTL. |
@@ -154,7 +168,7 @@ Weaknesses found and not mended, outside the pending rows:
 
 - The ECO stage's router stops with DRT-1231 on RESET_B pins of merger
   flops that the stage did not change (one pin in runs 8 and 9; in run 13
-  two, then a third further on; none in run 14). The make rule now runs the stage again
+  two, then a third further on; none in runs 14 and 15). The make rule runs the stage again
   while each run lists a new pin, up to six runs. The cause of the lost
   access points was not found.
 - The status rule after a ring reset (interface description, section
@@ -167,21 +181,24 @@ Weaknesses found and not mended, outside the pending rows:
   merger at the next walk (H5).
 - The timed far-reset runs cover one transfer (clk_ring to clk_rd) at the
   slow corner, setup and hold only, mapped by Yosys rather than the flow.
-- The integration notes' figures (pins, latency, insertion, IR drop,
-  chains) are run 9's, of release 1.0; release 1.2's views were not built
-  in runs 13 and 14, and the project's own checks on the final netlists
-  (scan shift, four-state, timed controllers, clock reports) were not run
-  on them. The floorplan check passed 62 of 62 on run 14's placement, and
-  the mutant proofs on the tree's RTL.
+- Run 15 is not a rebuild from a clean checkout of its commit: its
+  stages up to the ECO stage are run 14's, whose inputs hash the same.
+  `signoff run --release` was not run on release 1.2.
+- The sizing stage judges setup in func at ss and hold in func at ff on
+  the ECO stage's extraction (capture shares func's worst paths; shift
+  and the other corners are left to sign-off), and its long-wire buffers
+  are judged only by the next extraction. Its margins (+0.10 ns, 0.70 ns
+  of slew) are what run 15 needed, with sign-off reading +0.114 ns.
 - The sort window's registers stay exempt from the rtl check's register
   pairing ([[retimed]]): synthesis widens its two entry arrays into
   eight-entry words and renames every bit.
 - The global route stage's repair after antenna repair does not converge:
   each full reroute gives other nets new antenna diodes. The ECO stage
   repairs them on incremental global routes.
-- The clock pin slew at tt passes with little margin (149.2 ps against
-  150 ps in run 9), and clk_core's skew at ss is 0.495 ns against its
-  0.6 ns limit (run 9).
+- clk_core's skew at ss is 0.378 ns against its 0.6 ns limit and its
+  insertion 3.025 ns against 3.2 ns (run 15; run 9: 0.495 and 3.115 ns).
+  The clock pin slew at tt is 113.7 ps against 150 ps in run 15 (149.2 ps
+  in run 9).
 - The event FIFO's one-side reset runs use a model of the two-flop
   synchronizer, not metastability; overlapping resets, the test_mode reset
   bypass and the marker path are not exercised.
@@ -227,7 +244,7 @@ Other targets:
 | `make mutant-proofs` | equivalence proofs of the surviving mutants |
 | `make synth` | synthesis into build/synth |
 | `make place` | floorplan, grid, global placement, scan stitching and repair |
-| `make cts`, `make route`, `make eco`, `make gds` | clock trees, routing, the ECO stage, final database and GDS |
+| `make cts`, `make route`, `make eco`, `make size`, `make gds` | clock trees, routing, the ECO stage, sizing on the ECO stage's extraction, final database and GDS |
 | `make views` | GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, clock latency, reports |
 | `make clock-reports` | insertion delay and skew of every tree in every mode at ss and ff |
 | `make occ-timed` | clock controllers on RTL and on the routed netlist with SDF at ss and ff |
@@ -235,11 +252,12 @@ Other targets:
 | `make signoff` | every result from the committed files: the layout, views, the sign-off command (`--record`) and the own checks |
 
 The build folder takes about 6 GB with a sign-off run. In run 14, at the
-pinned thread counts (four, and eight for detailed routing and the ECO
-stage), synthesis to the routed database took 1 hour 25 minutes beside
-other runs, the ECO stage 20 minutes, final and GDS 2 minutes, and the
-sign-off run 34 minutes at -j 8 (run 13's ECO stage took 33 minutes in
-three runs, two stopped on DRT-1231). Release 1.0 rebuilds from a checkout of
+pinned thread counts (four, and eight for detailed routing, the ECO stage
+and the sizing stage), synthesis to the routed database took 1 hour 25
+minutes beside other runs, the ECO stage 20 minutes, final and GDS 2
+minutes (run 13's ECO stage took 33 minutes in three runs, two stopped on
+DRT-1231). In run 15 the sizing stage took 15 minutes with its
+extractions, and the sign-off run 32 minutes at -j 8. Release 1.0 rebuilds from a checkout of
 commit `7b4a277` with `make signoff`.
 
 ## Layout
