@@ -189,10 +189,35 @@ insertion table gives clk_core 3.025 ns at ss (cap 3.2 ns) with 0.378 ns
 of skew, and clk_rd 2.815 ns with 0.229 ns. The integration notes and
 section 6 of the verification description now carry run 15's figures.
 
-5 Not run
+5 Clean rebuild (run 16)
+========================
+
+Run 16 took a clean checkout of commit ``1d67cc7`` and ran ``make gds``
+from synthesis, at the pinned thread counts, beside other runs: synthesis
+to the routed database took 1 hour 34 minutes, the ECO stage 20 minutes
+(one run), the sizing stage 14 minutes, final and GDS under a minute, 2
+hours 8 minutes in all. Every stage repeated run 14's and run 15's figures
+(placement WNS +0.380 ns, hold after global route +0.082 ns, 0 route
+violations, the ECO stage's extraction -0.590 ns, the same ten resized
+cells and two buffers), and its final DEF is byte for byte run 15's; the
+GDS files differ only in the date that the stream writer puts in the
+header.
+
+``signoff run --record`` on run 16's database (26 minutes at -j 8) gave
+SIGNOFF PASS with 28 checks, as on run 15 (lock, frozen, rebuilt, levels,
+faults and record not applicable), and wrote a runs/signoff.csv equal to
+run 15's line for line.
+
+::
+
+   PASS  lvs          10 of 10 items passed, 846 s
+   PASS  drc          3 of 3 items passed, 1560 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS aizawl_msd: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+6 Not run
 =========
 
-Run 15 did not rebuild synthesis to GDS from a clean checkout of its
-commit: its stages up to the ECO stage are run 14's, whose scripts and
-inputs hash the same at ``1d67cc7``. ``signoff run --release`` was not
-run.
+``signoff run --release`` was not run on release 1.2. The views and own
+checks ran on run 15's database, not again on run 16's, whose DEF is the
+same.

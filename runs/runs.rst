@@ -25,7 +25,8 @@ tree by a new run of the flow, with the outline sized from its netlist; its
 figures are the sign-off command's. Run 14 repeated it in the outline
 frozen with release 1.0's RTL; its record is section 5 of run 13's. Run
 15 is run 14's build carried through the sizing stage added after it; its
-figures are the sign-off command's.
+figures are the sign-off command's. Run 16 rebuilt run 15 from a clean
+checkout to the same final DEF and the same sign-off figures.
 
 ===  ========================  ================  =========  ========  ==========  ========  =====  ==============
 Run  Record                    Stage reached     WNS (ns)   TNS (ns)  Hold (ns)   Overflow  DRC    Cell area
@@ -45,4 +46,5 @@ Run  Record                    Stage reached     WNS (ns)   TNS (ns)  Hold (ns) 
 13   13-new-run                sign-off          -0.220     -0.68     +0.037      0         0      0.588 mm2
 14   13-new-run (section 5)    sign-off          -0.172     -0.23     +0.044      0         0      0.589 mm2
 15   15-sizing                 sign-off          +0.114     0.00      +0.045      0         0      0.589 mm2
+16   15-sizing (section 5)     sign-off          +0.114     0.00      +0.045      0         0      0.589 mm2
 ===  ========================  ================  =========  ========  ==========  ========  =====  ==============

@@ -41,7 +41,10 @@ frozen, rebuilt, levels, faults and record not applicable; lock passes
 2 of 2 when run in the working copy). Setup is +0.114 ns at ss in func and
 capture, hold +0.045 ns in shift at ff, and no pin is over the slew,
 capacitance or fan-out limits. The project's own checks on run 15's
-database and views are listed under "Own checks on run 15" below.
+database and views are listed under "Own checks on run 15" below. Run 16,
+`make gds` from a clean checkout of commit `1d67cc7`, rebuilt the same
+layout (its final DEF is byte for byte run 15's), and the sign-off command
+on it gave SIGNOFF PASS with the same figures.
 
 Two faults that the requirements rule out stay in release 1.2, with the
 runs that show them (`make bench-misses`, outside CI). The release bound
@@ -181,9 +184,8 @@ Weaknesses found and not mended, outside the pending rows:
   merger at the next walk (H5).
 - The timed far-reset runs cover one transfer (clk_ring to clk_rd) at the
   slow corner, setup and hold only, mapped by Yosys rather than the flow.
-- Run 15 is not a rebuild from a clean checkout of its commit: its
-  stages up to the ECO stage are run 14's, whose inputs hash the same.
-  `signoff run --release` was not run on release 1.2.
+- `signoff run --release` was not run on release 1.2. The views and own
+  checks ran on run 15's database; run 16's final DEF is the same file.
 - The sizing stage judges setup in func at ss and hold in func at ff on
   the ECO stage's extraction (capture shares func's worst paths; shift
   and the other corners are left to sign-off), and its long-wire buffers
@@ -257,7 +259,8 @@ and the sizing stage), synthesis to the routed database took 1 hour 25
 minutes beside other runs, the ECO stage 20 minutes, final and GDS 2
 minutes (run 13's ECO stage took 33 minutes in three runs, two stopped on
 DRT-1231). In run 15 the sizing stage took 15 minutes with its
-extractions, and the sign-off run 32 minutes at -j 8. Release 1.0 rebuilds from a checkout of
+extractions, and the sign-off run 32 minutes at -j 8. Run 16 took 2 hours
+8 minutes from a clean checkout to GDS beside other runs. Release 1.0 rebuilds from a checkout of
 commit `7b4a277` with `make signoff`.
 
 ## Layout
