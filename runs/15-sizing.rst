@@ -183,6 +183,7 @@ own-checks`` ran on run 15's database in its build folder at commit
    PASS forward_full: mutant equal to the design at every output in every cycle, 2-induction, smtbmc yices
    PASS pad_walk: mutant equal to the design at every output, write and insertion data with their strobes, ...
    PASS pad_walk_table: mutant equal to the design at every output and watched table word in every cycle ...
+
 Every bad case was rejected (``PASS case ...: the ... rejects the bad
 netlist``, and the like for the FIFO, transfer and view cases). The
 insertion table gives clk_core 3.025 ns at ss (cap 3.2 ns) with 0.378 ns
