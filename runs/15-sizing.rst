@@ -216,9 +216,30 @@ run 15's line for line.
    PASS  goals        3 of 3 items passed, 0 s
    SIGNOFF PASS aizawl_msd: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-6 Not run
+6 Release bars
+==============
+
+``signoff run --release`` ran once on run 15's database, in its build
+folder at commit ``1d67cc7``, with its own output folder (30 minutes at
+-j 8). It applies the release bars, under which an open item fails, and
+gave SIGNOFF PASS with 29 checks (lock, frozen, rebuilt, levels and faults
+not applicable), with the same figures as the recorded run.
+
+::
+
+   PASS  slack        66 of 66 items passed, 227 s
+   PASS  lvs          10 of 10 items passed, 900 s
+   PASS  drc          3 of 3 items passed, 1747 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       29 of 29 items passed, 0 s
+   SIGNOFF PASS aizawl_msd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The pending rows window_release_bound, merge_limit and mutant_survivors
+are the project's own items and are keyed by no check of the command, so
+the release bars do not judge them. They stay open in the README.
+
+7 Not run
 =========
 
-``signoff run --release`` was not run on release 1.2. The views and own
-checks ran on run 15's database, not again on run 16's, whose DEF is the
-same.
+The views and own checks ran on run 15's database, not again on run 16's,
+whose DEF is the same.

@@ -44,7 +44,10 @@ capacitance or fan-out limits. The project's own checks on run 15's
 database and views are listed under "Own checks on run 15" below. Run 16,
 `make gds` from a clean checkout of commit `1d67cc7`, rebuilt the same
 layout (its final DEF is byte for byte run 15's), and the sign-off command
-on it gave SIGNOFF PASS with the same figures.
+on it gave SIGNOFF PASS with the same figures. `signoff run --release`
+on run 15's database at commit `1d67cc7` gives SIGNOFF PASS with 29
+checks (runs/15-sizing.rst, section 6). The release bars do not judge the
+three open items below, which are the project's own rows.
 
 Two faults that the requirements rule out stay in release 1.2, with the
 runs that show them (`make bench-misses`, outside CI). The release bound
@@ -75,7 +78,7 @@ are estimates wherever a path touches an SRAM; power and IR drop rest on
 | Line / branch coverage | 90% / 90% | 100% / 99.3% (one exclusion) | signoff coverage, run 15 |
 | Mutants caught, all / control | 85% / 70% | 30 of 30 / 19 of 20, survivor 111 proved equal at the merger's outputs | signoff mutants, run 15; make mutant-proofs |
 | Track pair cycles (512 + 512 events) | at most 2,100 | 2,076 | workload run, FIGURE line |
-| Synthesized cells | at most 111,000 | 59,617 | signoff size, run 15 |
+| Synthesized cells | at most 74,000 (sign-off's bar: 111,000) | 59,617 | signoff size, run 15 |
 | Die area | at most 5,950,000 um2 | 5,919,345 um2 (2,768.74 x 2,137.92 um); run 13: 6,028,590 | signoff goals, run 15 |
 | Starting utilization | 46% when the outline was frozen | 46.83% in the frozen outline | check_floorplan, run 15 (run 14's placement) |
 | Setup WNS, every mode and corner | at least 0 | +0.114 ns (func and capture at ss); run 14: -0.172 | signoff slack, run 15 |
@@ -184,8 +187,8 @@ Weaknesses found and not mended, outside the pending rows:
   merger at the next walk (H5).
 - The timed far-reset runs cover one transfer (clk_ring to clk_rd) at the
   slow corner, setup and hold only, mapped by Yosys rather than the flow.
-- `signoff run --release` was not run on release 1.2. The views and own
-  checks ran on run 15's database; run 16's final DEF is the same file.
+- The views and own checks ran on run 15's database; run 16's final DEF
+  is the same file.
 - The sizing stage judges setup in func at ss and hold in func at ff on
   the ECO stage's extraction (capture shares func's worst paths; shift
   and the other corners are left to sign-off), and its long-wire buffers
