@@ -234,9 +234,9 @@ not applicable), with the same figures as the recorded run.
    PASS  record       29 of 29 items passed, 0 s
    SIGNOFF PASS aizawl_msd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-The pending rows window_release_bound, merge_limit and mutant_survivors
-are the project's own items and are keyed by no check of the command, so
-the release bars do not judge them. They stay open in the README.
+The pending rows of that commit (window_release_bound, merge_limit and
+mutant_survivors) are the project's own items and are keyed by no check of
+the command, so the release bars do not judge them.
 
 7 Not run
 =========

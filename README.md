@@ -47,7 +47,7 @@ layout (its final DEF is byte for byte run 15's), and the sign-off command
 on it gave SIGNOFF PASS with the same figures. `signoff run --release`
 on run 15's database at commit `1d67cc7` gives SIGNOFF PASS with 29
 checks (runs/15-sizing.rst, section 6). The release bars do not judge the
-three open items below, which are the project's own rows.
+two open items below, which are the project's own rows.
 
 Two faults that the requirements rule out stay in release 1.2, with the
 runs that show them (`make bench-misses`, outside CI). The release bound
@@ -76,7 +76,7 @@ are estimates wherever a path touches an SRAM; power and IR drop rest on
 | Bench, twelve runs and release_in_walk | all pass | 12 of 12 and release_in_walk (18 of 18 items) | signoff bench, run 15 |
 | Exact-rule runs | all pass | 0 of 3 (closed_behind, many_merges, absorbed_entries) | make bench-misses |
 | Line / branch coverage | 90% / 90% | 100% / 99.3% (one exclusion) | signoff coverage, run 15 |
-| Mutants caught, all / control | 85% / 70% | 30 of 30 / 19 of 20, survivor 111 proved equal at the merger's outputs | signoff mutants, run 15; make mutant-proofs |
+| Mutants caught, all / control | 85% / 70% | 30 of 30 / 19 of 20, survivor 111 proved equal at the block's outputs | signoff mutants, run 15; make mutant-proofs |
 | Track pair cycles (512 + 512 events) | at most 2,100 | 2,076 | workload run, FIGURE line |
 | Synthesized cells | at most 74,000 (sign-off's bar: 111,000) | 59,617 | signoff size, run 15 |
 | Die area | at most 5,950,000 um2 | 5,919,345 um2 (2,768.74 x 2,137.92 um); run 13: 6,028,590 | signoff goals, run 15 |
@@ -107,7 +107,7 @@ its build folder at commit `1d67cc7`. Each bad case was rejected.
 | View reports (utilization, clock latency) | written | missing cell area rejected |
 | Event FIFO one-side resets (make fifo-reset) | 2,560 of 2,560 | three broken FIFOs rejected |
 | Far-side reset across a transfer (make transfer-reset) | 502 of 502 | release 1.1's transfer: 83 torn, rejected |
-| Mutant proofs (make mutant-proofs) | 108 proved equal; 111 proved equal at every other merger output and the table words (828, 957 and 1,621 s) | three unequal copies rejected (two by a difference, one by an undecided proof) |
+| Mutant proofs (make mutant-proofs) | 108 proved equal; 111 proved equal at every other merger output and the table words (828, 957 and 1,621 s); the window side, added at commit `c895a39` and run there on the same RTL, proved in 43 s | five unequal copies rejected (two by a difference, one by an undecided proof, two by the window proof) |
 
 ## Release 1.0
 
@@ -168,7 +168,6 @@ Every row of signoff/pending is listed below with its reason.
 |---|---|
 | window_release_bound | The release bound stays at the start of the oldest open regions' track (ages 3 to 16) or 16-address bucket (ages 0 to 2): closed_behind drops 13 and sends 24 of 37 words. An exact bound costs about 39,700 cells in trial synthesis (run 13). Review findings M1, E8 and E9. |
 | merge_limit | A walk makes at most eight merges, and absorbed numbers keep their entries to the end of the next walk: many_merges (JOIN_LIMITS 1) and absorbed_entries (JOIN_LIMITS 8) fail. A 128-entry tagged forward list costs about 18,600 cells and is not proved sufficient. Review finding M2. |
-| mutant_survivors | Survivor 111 (pad_walk loaded in every idle cycle) is proved equal by `make mutant-proofs` at every other merger output and, with each copy's region table and a model of the SRAM inside the check, at the table words. The insert word and key toward the sort window are compared only with insert_valid, and that the window reads them only then rests on reading the RTL. |
 
 Weaknesses found and not mended, outside the pending rows:
 
