@@ -38,7 +38,8 @@ Structure                                           Cells           Result
 ==================================================  ==============  =====================================================
 A bit per age and key address (17 x 512 flops)      39,693          exact: bound equal to the smallest open key at every
                                                                     step of 160 random walks (1,506,966 steps, splits,
-                                                                    wrap joins, merges across ages); closed_behind drops 0
+                                                                    wrap joins, merges across ages); closed_behind drops 0;
+                                                                    442,969 um2 of cells
 Bucket counts for all 17 ages                       25,192          exact to 16 addresses only
 The bitmap in the track buffers' spare bits         6,503 + queue   exactness rests on a deletion queue whose depth
                                                                     has no proof (the writer's buffer has too few free

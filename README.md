@@ -56,10 +56,16 @@ addresses for younger ones, so regions can wait behind a later key of
 their own track and be dropped (closed_behind drops 13 of 37). A walk
 makes at most eight merges, and absorbed region numbers keep their table
 entries for a walk more, so joins can be refused while the live regions
-would fit (many_merges, absorbed_entries). Trials of exact structures
-(run 13) cost about 39,700 cells for the bound and 18,600 for a forward
-list that is not yet proved large enough, against the specification's
-74,000-cell ceiling for a block of 59,617.
+would fit (many_merges, absorbed_entries). Trials of exact structures (run
+13) cost about 39,700 cells for the bound and 18,600 for a forward list
+that is not yet proved large enough, against the specification's
+74,000-cell ceiling for a block of 59,617. The bound's 443,000 um2 of
+cells (run 13) is more than the whole netlist that the frozen outline was
+sized for at 46%. Every SRAM is in use, the region table entry has no free
+bit, and a key bitmap in the track buffer words' spare bits would need a
+write queue whose depth is not proved. Both faults therefore stay until
+the specification either gives the block more storage and area or states a
+bound and a join capacity that it can meet.
 
 Release 1.1, functional ECO 1 on release 1.0's database (runs 10 to 12),
 was never signed off and is replaced by release 1.2. Its scripts and
