@@ -94,7 +94,7 @@ are estimates wherever a path touches an SRAM; power and IR drop rest on
 | Power on the workload | -- | 109.7 mW at tt (estimate) | signoff power, run 15 |
 | Static IR drop | at most 2.5% | 0.036% (estimate) | signoff ir, run 15 |
 | Routing, antenna, DRC, LVS | clean | clean | signoff routing, antenna, drc, lvs, run 15 |
-| Far-side reset across a transfer's copy and load edges | no torn bundle | 502 of 502 trials (release 1.1's transfer: 83 torn) | make transfer-reset |
+| Far-side reset across a transfer's copy and load edges | no torn bundle | 502 of 502 trials at ss and 502 of 502 at ff (release 1.1's transfer: 83 torn at ss) | make transfer-reset, ff added at commit `7097202` |
 | Event FIFO one-side resets | every offered record counted once | 2,560 of 2,560 | make fifo-reset |
 
 ### Own checks on run 15
@@ -112,7 +112,7 @@ its build folder at commit `1d67cc7`. Each bad case was rejected.
 | Timed clock controllers, RTL / SDF at ss / SDF at ff (make occ-timed) | 32 of 32 each; SDF wholly annotated (8,149 cells, 16,175 wires) | bypassed gate latch rejected |
 | View reports (utilization, clock latency) | written | missing cell area rejected |
 | Event FIFO one-side resets (make fifo-reset) | 2,560 of 2,560 | three broken FIFOs rejected |
-| Far-side reset across a transfer (make transfer-reset) | 502 of 502 | release 1.1's transfer: 83 torn, rejected |
+| Far-side reset across a transfer (make transfer-reset, ss only then) | 502 of 502 | release 1.1's transfer: 83 torn, rejected |
 | Mutant proofs (make mutant-proofs) | 108 proved equal; 111 proved equal at every other merger output and the table words (828, 957 and 1,621 s); the window side, added at commit `c895a39` and run there on the same RTL, proved in 43 s | five unequal copies rejected (two by a difference, one by an undecided proof, two by the window proof) |
 
 ## Release 1.0
@@ -191,7 +191,8 @@ Weaknesses found and not mended, outside the pending rows:
   H4). A PADDING write takes effect in the writer at once but in the
   merger at the next walk (H5).
 - The timed far-reset runs cover one transfer (clk_ring to clk_rd) at the
-  slow corner, setup and hold only, mapped by Yosys rather than the flow.
+  slow and fast corners, setup and hold only, mapped by Yosys rather than
+  the flow.
 - The views and own checks ran on run 15's database; run 16's final DEF
   is the same file.
 - The sizing stage judges setup in func at ss and hold in func at ff on
@@ -250,7 +251,7 @@ Other targets:
 | `make bench-misses` | the three runs of the model's exact rule, which today's merger fails (outside CI) |
 | `make occ` | clock controller simulation on RTL |
 | `make fifo-reset` | event FIFO one-side reset runs |
-| `make transfer-reset` | one bundle transfer mapped to cells with SDF at ss, the far reset swept across its copy and load edges with timing checks |
+| `make transfer-reset` | one bundle transfer mapped to cells with SDF at ss and at ff, the far reset swept across its copy and load edges with timing checks |
 | `make mutant-proofs` | equivalence proofs of the surviving mutants |
 | `make synth` | synthesis into build/synth |
 | `make place` | floorplan, grid, global placement, scan stitching and repair |
