@@ -374,9 +374,9 @@ Mutant   Change                                          Result                 
          its SRAMs inside the check (pad_walk_table)     both watched table words in every
                                                          cycle; the insert word and key
                                                          compared only with insert_valid
-111      the window side: the sort window at depth 24    equal at every window output and        k = 1    43 s
+111      the window side: the sort window at depth 24    equal at every window output and        k = 2    43 s
          with other insert data while insert_valid is    register, 2,885 paired bits
-         low (window, run at commit WINDOWCOMMIT)
+         low (window, run at commit ``c895a39``)
 =======  ==============================================  ======================================  =======  =========
 
 Mutant 108 is therefore proved equal to the design. Mutant 111 does differ at
@@ -401,24 +401,24 @@ WINDOW_DEPTH with a second window whose key and word inputs are free while
 insert_valid is low. Yosys's equiv_make pairs every register and output of
 the two by name, and equiv_simple and equiv_induct prove every pair equal,
 each step starting from equal pairs. The same run holds the top to one
-reader: insert_key_address and insert_word are each declared once,
-connected by name at the merger and the window, and named on no other line.
-Together with pad_walk_table, mutant 111 is therefore equal to the design at
-the block's outputs, so every mutant of the draw is either caught or proved
-equal to the design. A
-SymbiYosys miter of the two windows at depth 24 ended neither its 12-cycle
-search within 20 minutes nor its induction within 25, and a merger miter
-with the window inside had not finished within 20 minutes either.
+reader: insert_key_address and insert_word are each declared once, connected
+by name at the merger and the window, and named on no other line. Together
+with pad_walk_table, mutant 111 is therefore equal to the design at the
+block's outputs, so every mutant of the draw is either caught or proved
+equal to the design. A SymbiYosys miter of the two windows at depth 24 ended
+neither its 12-cycle search within 20 minutes nor its induction within 25,
+and a merger miter with the window inside had not finished within 20 minutes
+either.
 
 The proofs assume that the registers without reset, and the SRAM contents,
-start equal in both copies, and pad_walk_table removes the
-region table's own assertion on its free-entry finder, which needs the
-merger's protocol. ``make mutant-proofs-case`` runs two unequal mutants. One
-never loads pad_walk, and the search reports it at step 8 after reset. The
-other (tests/cases/table_written_while_idle) inverts table_wdata while
-table_write is low and makes the region table write in every cycle, and the
-table proof reports it at step 1. Two bad cases hold the window proof: a
-window that takes an insertion when bit 63 of an idle word is set
+start equal in both copies, and pad_walk_table removes the region table's
+own assertion on its free-entry finder, which needs the merger's protocol.
+``make mutant-proofs-case`` runs two unequal mutants. One never loads
+pad_walk, and the search reports it at step 8 after reset. The other
+(tests/cases/table_written_while_idle) inverts table_wdata while table_write
+is low and makes the region table write in every cycle, and the table proof
+reports it at step 1. Two bad cases hold the window proof: a window that
+takes an insertion when bit 63 of an idle word is set
 (tests/cases/window_phantom_insertion) leaves arrive_valid unproved, and a
 top whose defect port also reads insert_word
 (tests/cases/window_insert_second_reader) fails the reader check.
