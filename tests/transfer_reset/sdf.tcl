@@ -2,15 +2,15 @@
 # sdf.tcl  Delays and timing checks of the unit
 # ----------------------------------------------------------------------------
 
-# sta -exit tests/transfer_reset/sdf.tcl, with LIBERTY, UNIT_NETLIST and SDF_FILE set
+# sta -exit tests/transfer_reset/sdf.tcl, with LIBERTY, UNIT_NETLIST, SDF_FILE,
+# SOURCE_PERIOD and DESTINATION_PERIOD set
 
 read_liberty $::env(LIBERTY)
 read_verilog $::env(UNIT_NETLIST)
 link_design msd_bundle_transfer
 
-# clk_ring to clk_rd, as u_config_rd
-create_clock -name source_clk      -period 40.0 [get_ports source_clk]
-create_clock -name destination_clk -period 10.0 [get_ports destination_clk]
+create_clock -name source_clk      -period $::env(SOURCE_PERIOD) [get_ports source_clk]
+create_clock -name destination_clk -period $::env(DESTINATION_PERIOD) [get_ports destination_clk]
 set_clock_groups -asynchronous -group source_clk -group destination_clk
 set_load 0.02 [all_outputs]
 

@@ -4,21 +4,23 @@
 
 `timescale 1ns/1ps
 
-module transfer_reset_tb;
+// The defaults are u_config_rd's: clk_ring to clk_rd, 23 bits. Every trial
+// starts on a common edge of both clocks, so that each one repeats the
+// calibration run up to its reset, and TRIAL must be a multiple of both
+// periods.
+module transfer_reset_tb #(
+  parameter int  WIDTH              = 23,
+  parameter real SOURCE_PERIOD      = 40.0,
+  parameter real DESTINATION_PERIOD = 10.0,
+  parameter real TRIAL              = 4000.0
+);
 
   // ==========================================================================
   // Clocks and figures
   // ==========================================================================
 
-  // u_config_rd: clk_ring to clk_rd, 23 bits
-  localparam int  WIDTH              = 23;
-  localparam real SOURCE_PERIOD      = 40.0;
-  localparam real DESTINATION_PERIOD = 10.0;
   localparam real DESTINATION_START  = 1.3;
 
-  // Every trial starts on a common edge of both clocks, so that each one
-  // repeats the calibration run up to its reset
-  localparam real TRIAL      = 4000.0;
   localparam real RELEASE    = 100.0;
   localparam real NEW_AT     = 1500.0;
   localparam real CHECK_FROM = 1400.0;
@@ -30,8 +32,9 @@ module transfer_reset_tb;
   localparam real SWEEP_STEP = 0.02;
   localparam int  SWEEP_SIZE = 251;
 
-  localparam logic [WIDTH-1:0] OLD = 23'h2AAAAA;
-  localparam logic [WIDTH-1:0] NEW = 23'h555555;
+  // Alternate bits, and their inverse
+  localparam logic [WIDTH-1:0] OLD = WIDTH'({(WIDTH + 1) / 2 {2'b10}});
+  localparam logic [WIDTH-1:0] NEW = ~OLD;
 
   reg              source_clk        = 1'b0;
   reg              destination_clk   = 1'b0;
