@@ -331,7 +331,8 @@ structure beside it, as runs/13-new-run.rst gives.
        ready and hold levels, so a reset reaches the far side only as a
        synchronized level that clears the toggles synchronously (plan
        6.2).
-     - make transfer-reset (502 trials, none torn);
+     - make transfer-reset (502 trials for each transfer and corner, none
+       torn);
        transfer_link_reset_async (the old transfer, rejected)
 
 5 Review of the transfers' reset handshake

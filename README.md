@@ -94,7 +94,7 @@ are estimates wherever a path touches an SRAM; power and IR drop rest on
 | Power on the workload | -- | 109.7 mW at tt (estimate) | signoff power, run 15 |
 | Static IR drop | at most 2.5% | 0.036% (estimate) | signoff ir, run 15 |
 | Routing, antenna, DRC, LVS | clean | clean | signoff routing, antenna, drc, lvs, run 15 |
-| Far-side reset across a transfer's copy and load edges | no torn bundle | 502 of 502 trials at ss and 502 of 502 at ff (release 1.1's transfer: 83 torn at ss) | make transfer-reset, ff added at commit `7097202` |
+| Far-side reset across a transfer's copy and load edges | no torn bundle | 502 of 502 trials for each of the four transfers at ss and at ff (release 1.1's transfer: 83 torn at ss) | make transfer-reset at commit `90c2a1c` |
 | Event FIFO one-side resets | every offered record counted once | 2,560 of 2,560 | make fifo-reset |
 
 ### Own checks on run 15
@@ -190,9 +190,8 @@ Weaknesses found and not mended, outside the pending rows:
   the first records of track 1 with the default padding (review finding
   H4). A PADDING write takes effect in the writer at once but in the
   merger at the next walk (H5).
-- The timed far-reset runs cover one transfer (clk_ring to clk_rd) at the
-  slow and fast corners, setup and hold only, mapped by Yosys rather than
-  the flow.
+- The timed far-reset runs map each transfer alone with Yosys rather
+  than the flow, and apply setup and hold checks only.
 - The views and own checks ran on run 15's database; run 16's final DEF
   is the same file.
 - The sizing stage judges setup in func at ss and hold in func at ff on
@@ -251,7 +250,7 @@ Other targets:
 | `make bench-misses` | the three runs of the model's exact rule, which today's merger fails (outside CI) |
 | `make occ` | clock controller simulation on RTL |
 | `make fifo-reset` | event FIFO one-side reset runs |
-| `make transfer-reset` | one bundle transfer mapped to cells with SDF at ss and at ff, the far reset swept across its copy and load edges with timing checks |
+| `make transfer-reset` | each bundle transfer mapped to cells with SDF at ss and at ff, the far reset swept across its copy and load edges with timing checks |
 | `make mutant-proofs` | equivalence proofs of the surviving mutants |
 | `make synth` | synthesis into build/synth |
 | `make place` | floorplan, grid, global placement, scan stitching and repair |
